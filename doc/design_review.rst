@@ -1,0 +1,233 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings on the Snare-OFR plan
+.. ----------------------------------------------------------------------------
+
+===========================
+Snare-OFR design review
+===========================
+
+The plan was reviewed against the requirements before any design work. Each
+finding is a concrete case that fails on the plan as it was first written.
+Findings R1 to R18 come from the first review and S1 to S4 from a second
+review of the plan. The fixes are part of *Snare-OFR specification*, and the
+sections cited below are its sections.
+
+Each row names the testbench run (``tb/snare_ofr_tb.sv`` with its plusarg),
+the run record in ``runs/`` or the sign-off run that must show the case. This
+table records no results. They are kept in ``runs/``.
+
+
+1 Findings
+==========
+
+The findings, with their severity, fix and covering run, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - Counted from the flow port, the 38-cycle bound cannot hold. A beat
+       spends at least four cycles in the check before its window can form,
+       and a window at the right or bottom edge also waits for padding.
+     - Serious
+     - The bound counts from the window's completion in the window column.
+       Padding is issued without waiting for input. The fixed depth D = 9 and
+       the padding schedule are specified (sections 5.2, 5.3).
+     - ``+test=latency``: every vector at a low input rate, edge vectors
+       included, against the port figures of section 5.3.
+   * - R2
+     - One weight stage had to form 25 luma differences and lookups, gate
+       them, sum 25 operands and halve the total in 909 ps, beside a loop
+       that needs the same kind of sum.
+     - Serious
+     - Two weight stages. Lookups are formed at E10 and gating, T and k at
+       E11 (section 3.2).
+     - ``runs/first_placement.rst``: the window unit's worst paths at SS with
+       scan flops, clock gates, OCV and uncertainty. Sign-off timing of
+       ``snare_ofr``.
+   * - R3
+     - 32 / LANES holds only mid-stripe. Because the first nine input rows
+       form no window, a 32-row stripe with 4 lanes averages about 8.35
+       cycles a vector, above 8.3.
+     - Serious with 4 lanes
+     - The rate is measured in steady state, from the first to the last
+       output of a 256-wide stripe with an always-valid source and an
+       always-ready sink. Four lanes only with margin (section 5.1).
+     - ``+test=workload``, which prints ``FIGURE cycles_per_vector``, held to
+       8.3 by the sign-off goal ``bench_cycles_per_vector``.
+   * - R4
+     - Neither the staging register nor a lane carried k or the center's
+       flag, so the engines' threshold and the ``occluded`` output had no
+       source.
+     - Minor
+     - The window is 961 bits with k (10 bits) and the center flag
+       (section 3.2).
+     - ``+test=targets`` for the flag and ``+test=cases`` for weights and
+       half-totals, both against the reference model.
+   * - R5
+     - At the start of a stripe the window reads rows -4 to -1, whose stale
+       words can fail parity, so PARITY_ERROR rose on clean data.
+     - Minor
+     - Parity is checked only on stored taps inside the stripe (section 2.9).
+     - ``+test=parity``: a stripe with parity injection, then a clean stripe
+       that must leave PARITY_ERROR at 0.
+   * - R6
+     - The bypass covered every row-r target at or before column x, but the
+       assembly register and a pending write hold only a few columns.
+     - Minor
+     - Only a target whose word has not reached the macro is bypassed.
+       Earlier words of row r are read from the macro. The slot rule removes
+       the pending write (sections 3.1, 4.3).
+     - ``+test=targets``: row-r targets at x, just before x, and in an
+       earlier word.
+   * - R7
+     - The kit's fakeram models OR a write into the old word, so a reused
+       row slot reads corrupted data in simulation.
+     - Minor
+     - The project's simulations use overwriting models of the same names
+       (section 4.4).
+     - ``+test=workload`` and ``+test=extremes``, whose stripes reuse
+       backward slots from input row 16 on.
+   * - R8
+     - A START written while ``rst_n`` is low, or just after its release,
+       completes on AXI but is dropped by the core, so the stripe never
+       starts.
+     - Serious
+     - START sets a pending bit that the core takes once it is out of reset
+       and idle (section 2.2).
+     - ``+test=start``: START during ``rst_n`` and in each ``clk`` cycle
+       after its release.
+   * - R9
+     - A synchronous reset does not reach registers behind a closed clock
+       gate. With no AXI traffic the register file's gate stays closed, and
+       old values survive ``aresetn``.
+     - Serious
+     - Every clock gate's enable is ORed with its domain's reset
+       (section 6.7).
+     - ``+test=resets``: each reset alone with the block idle and with
+       ``out_ready`` low, then a read of every register. Sign-off gate-level
+       runs from random start states.
+   * - R10
+     - Built on the ECO 1 database, ECO 2 could not be delivered alone, and
+       its 1% budget and proof covered both changes.
+     - Serious
+     - Each ECO is a script on the routed base database, with its own patch,
+       frozen start and proof (section 10).
+     - Sign-off runs of ``signoff/snare_ofr_eco1.toml`` and
+       ``signoff/snare_ofr_eco2.toml``, each frozen on the base.
+   * - R11
+     - A START written during a stripe, or during its padding rows, either
+       corrupted that stripe or was lost.
+     - Serious
+     - The START stays pending until the stripe's last vector has been
+       accepted, and is then taken (section 2.2).
+     - ``+test=start``: START in the last beat, during the padding rows, in
+       the DONE cycle and after ``aresetn`` alone.
+   * - R12
+     - In shift mode the SoC's divider would run ``aclk`` at 20 ns against
+       ``clk`` at 10 ns.
+     - Minor
+     - The SoC bypasses its divider in test, so both ports run at 10 ns
+       (section 6.5, integration notes).
+     - Shift-mode timing in the sign-off run of ``snare_ofr``, and the scan
+       shift simulation of ``make signoff``.
+   * - R13
+     - A target in row r after column x lies within seven rows but is marked
+       occluded, which is narrower than the required reach.
+     - Minor
+     - None. Row r has not arrived there. The rule is kept and listed as a
+       deviation for the customer to accept (section 2.5).
+     - ``+test=targets``: such a target, expecting the occluded flag.
+   * - R14
+     - The lane region under the keep-out, about 6,500 um2, held the lane
+       cells at 54% density at the start of placement and 65% after growth.
+     - Serious
+     - The region holds the lanes at no more than 46%, at least 7,700 um2
+       for 5 lanes and 9,200 um2 for 6, and extends west (section 8.5).
+     - ``runs/first_placement.rst``: density and congestion maps of the lane
+       region. Routed congestion in the sign-off run of ``snare_ofr``.
+   * - R15
+     - Loading about 950 bits into five horizontal lane strips of 21 um took
+       about 45 horizontal tracks per micron of strip edge, against about 48
+       available, before the lanes' own wiring.
+     - Serious
+     - Lanes are north-south columns with the staging register along their
+       west side, so each load bit uses one horizontal track across all of
+       them, about 9 per micron (section 8.5).
+     - ``runs/first_placement.rst``: global route overflow and the congestion
+       map of the lane region.
+   * - R16
+     - A doubled 6-bit center weight needs 7 bits. Shifting it on a 6-bit
+       port gives 2w mod 64, and a correct patch there adds an adder in the
+       loop and far more than 1% of instances.
+     - Serious
+     - Each ``vote_sum`` and the total adder take the center on a 7-bit port
+       driven by {1'b0, w}, with the boundary kept. ECO 1 rewires it to
+       {w, 1'b0} (section 10.1).
+     - ``runs/trial_synthesis.rst``: each ``vote_sum`` boundary and 7-bit
+       port survive. The ECO 1 sign-off run: instance count and
+       equivalence.
+   * - R17
+     - The plan's estimates choose 6 lanes while its outline and lane strips
+       were drawn for 5.
+     - Minor
+     - LANES is set from the trial synthesis, and the outline and lane
+       region are computed for it (sections 8.1, 8.2).
+     - ``runs/trial_synthesis.rst``: cell counts for each lane count tried.
+   * - R18
+     - Fakeram signal pins lie on one east or west edge, so forward and luma
+       pins could not face the window unit to the south, and their channels
+       were missing from the band's width.
+     - Minor
+     - Two tiers of mirrored pairs west of the keep-out with the window
+       unit's read logic in their channel, and a width budget for the band
+       (section 8.4).
+     - The floorplan check in ``.ci/run`` (orientations, halos, channels) and
+       ``runs/first_placement.rst``.
+   * - S1
+     - ``rst_n`` is pulsed mid-stripe with the next START queued. The core
+       takes that START when the reset ends and treats the flow engine's
+       remaining beats of the aborted stripe as a new stripe. It emits a
+       whole stripe of wrong vectors and sets DONE, and every later stripe
+       is misaligned.
+     - Serious
+     - ``rst_n`` cancels a START pending when it falls. The flow engine and
+       the DMA writer must drop the aborted stripe before software writes
+       START again (section 6.4, integration notes).
+     - ``+test=resets``: ``rst_n`` mid-stripe with a START queued, expecting
+       START_PENDING to fall and no stripe until START is written again.
+   * - S2
+     - A 256 x 256 stripe with every vector occluded counts 65,536, so a
+       wrapping 16-bit counter reads 0 for the worst stripe.
+     - Serious
+     - OCC_COUNT saturates at 65,535 (section 10.2).
+     - ``+test=registers`` of the ECO 2 revision, with a fully occluded
+       256 x 256 stripe. ECO 2 is not built yet.
+   * - S3
+     - With the next START queued, the take clears the count about one core
+       cycle after the stripe ends, well before an AXI read can return it, so
+       back-to-back stripes never show a complete count.
+     - Serious
+     - OCC_LAST (0x044) holds the final count of the last completed stripe
+       until the next stripe ends (section 10.2).
+     - ``+test=registers`` of the ECO 2 revision, reading 0x044 after each of
+       several back-to-back stripes. ECO 2 is not built yet.
+   * - S4
+     - The synchronizer asserts asynchronously, so replicated tree copies
+       can see ``aresetn`` in different cycles. With a START write in that
+       cycle, the configuration is reset a cycle before the pending bit, and
+       the core takes the START with default settings.
+     - Serious
+     - Two unreplicated plain flops follow the synchronizer in each domain,
+       so every copy asserts in the same cycle. They are counted in the
+       minimum reset lengths (sections 6.2, 6.3).
+     - ``+test=resets``: each reset at its minimum length in each cycle of
+       the START transfer between the clocks, from a random start state.
+       Sign-off gate-level runs.

@@ -1,0 +1,934 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Snare-OFR specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==========================
+Snare-OFR specification
+==========================
+
+Snare-OFR checks the forward optical flow of one flow engine against its
+backward flow, marks occluded vectors, and replaces each forward vector by the
+weighted median of its 5x5 neighborhood. It is delivered as one flat ASAP7
+block, ``snare_ofr``, with a 1.1 GHz core clock and a 550 MHz AXI4-Lite
+configuration port. The SoC carries two instances, one per flow engine.
+
+Ports, stream protocols and registers are specified in *Snare-OFR interface*.
+The rules for the top level are in *Snare-OFR integration notes*. Figures
+marked "to be set" are open and are filled in as the named run produces them.
+
+
+1 Overview
+==========
+
+1.1 Names
+---------
+
+The following names are fixed, because the sign-off limits use them.
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+Top module and sign-off level  ``snare_ofr`` (one level, flat)
+Revisions                      ``snare_ofr`` (base), ``snare_ofr_eco1``,
+                               ``snare_ofr_eco2``
+Clocks                         ``clk`` (909 ps), ``aclk`` (1,818 ps)
+Modes                          ``func``, ``shift``
+Sizing parameter               ``LANES``, 4 to 6
+=============================  ==============================================
+
+``LANES`` is 5 in the RTL until the trial synthesis sets it. The value for
+delivery is (to be set from the trial synthesis).
+
+1.2 Data flow
+-------------
+
+Beats enter at the west edge and refined vectors leave at the east edge. The
+units are listed below in data-flow order.
+
+===================  =======  ==================================================
+Unit                 Clock    Function
+===================  =======  ==================================================
+``flow_input``       clk      Flow port handshake, stripe position, padding
+                              tokens, stage-0 token register
+``line_buffer``      clk      Backward word assembly and backward-array writes
+``occlusion_check``  clk      Target, backward read, round-trip check, flag
+``window_unit``      clk      Forward and luma arrays, window column, 5x5
+                              window, weights, staging register, lane dispatch
+``median_lane``      clk      One window, two ``median_engine`` units (u, v)
+``vote_sum``         clk      Gated 25-operand weight sum, boundary kept
+``output_stage``     clk      Results in load order, output port
+``config_copy``      clk      Stripe configuration copy, stripe control
+``axi_regs``         aclk     AXI4-Lite slave and register file
+``reset_sync``       each     Reset synchronizer, two flops
+``reset_tree``       each     Two aligning flops and registered copies
+``clock_gate``       each     Wrapper on the ASAP7 ICG cell
+``sram_256x128``     clk      Wrapper on ``fakeram_256x128``
+``sram_256x34``      clk      Wrapper on ``fakeram7_256x34``
+``sram_256x32``      clk      Wrapper on ``fakeram7_256x32``
+===================  =======  ==================================================
+
+``occlusion_check`` instantiates ``line_buffer`` and the four backward macros.
+``window_unit`` instantiates the four forward macros and the luma macro and
+owns all their accesses. Each engine instantiates one ``vote_sum``, and the
+window unit uses one more for the total of the weights.
+
+
+2 Function
+==========
+
+2.1 Stripes and beats
+---------------------
+
+A stripe is W columns by H rows, with W from 1 to 256 and H from 1 to 4,096,
+both set over AXI4-Lite. The flow engine sends the stripe as input rows
+r = 0 to H + 6, each of W beats in column order x = 0 to W - 1, which is
+(H + 7) x W beats in all.
+
+Beat (x, r) carries the backward vector of row r and the forward vector and
+luma of row y = r - 7. The backward part is used only for r < H, and the
+forward and luma parts only for r >= 7. The beat format is given in
+*Snare-OFR interface*, section 2.
+
+Each vector is two signed 16-bit components (u, v) in 1/16 pixel. The block
+emits H x W refined vectors in raster order of their center and then ends the
+stripe.
+
+2.2 Stripe control
+------------------
+
+A write of CTRL.START sets a pending start. The core takes it when the core is
+out of reset and no stripe is running. Taking it latches W, H, ALPHA, BETA,
+PARITY_INJECT and the 32-entry weight table into the configuration copy,
+clears the stripe counters and sets BUSY. The register file then clears
+START_PENDING and DONE.
+
+The running stripe uses only its configuration copy. Configuration writes
+during a stripe change the register file, and the next take copies them.
+
+The stripe ends when its H x W-th vector has been accepted at the output.
+BUSY then falls and DONE is set. A START written during a stripe, including
+during its padding rows and in the cycle in which it ends, stays pending and
+is taken once the stripe has ended.
+
+2.3 Target of a forward vector
+------------------------------
+
+For the forward vector f = (fu, fv) at column x of row y, the rounded offset
+is formed with round half up on the 17-bit sums::
+
+    du = (fu + 8) >>> 4
+    dv = (fv + 8) >>> 4
+    tx = x + du
+    ty = y + dv
+
+The vector is occluded, whatever the backward array holds, when any of the
+following holds:
+
+* tx < 0 or tx >= W (target outside the stripe),
+* ty < 0 or ty >= H,
+* \|dv\| > 7 (beyond the seven-row reach),
+* dv = 7 and tx > x (row r after column x, see section 2.5).
+
+2.4 Round-trip check
+--------------------
+
+Otherwise b = (bu, bv) is the backward vector at (tx, ty), and the round-trip
+error e = f + b is formed with 17-bit components. The vector is occluded
+when::
+
+    256 (eu^2 + ev^2)  >  ALPHA (fu^2 + fv^2 + bu^2 + bv^2) + 256 BETA
+
+ALPHA is an unsigned 8-bit fraction in 1/256 and BETA an unsigned 16-bit
+offset in (1/16 pixel)^2. Every term is exact. The left side reaches at most
+2^41 and the right side stays below 2^41, so 42-bit unsigned sums hold both
+sides without loss.
+
+2.5 Deviation from the seven-row reach
+--------------------------------------
+
+The check's required reach is seven rows either way. When
+forward row y is checked, input row r = y + 7 has arrived only up to column x,
+so a target in row r after column x (dv = 7 and tx > x) has no backward
+vector yet. Such a target is marked occluded. This is narrower than the
+required reach and is listed as a deviation for the customer to accept. Every
+other target within seven rows is checked.
+
+2.6 Window and weights
+----------------------
+
+The window of center (xc, yc) holds the 25 checked forward vectors at
+columns xc - 2 to xc + 2 and rows yc - 2 to yc + 2. Tap ``i = 5*row + col``,
+with row 0 at the top (yc - 2) and col 0 at the left (xc - 2), so the center
+is tap 12.
+
+The weight of a tap is a 6-bit entry of the weight table::
+
+    w(i) = TABLE[ |luma(i) - luma(center)| >> 3 ]
+
+The weight is zero for a tap outside the stripe, for an occluded tap, and for
+a stored tap whose forward word fails parity. The total is T, the sum of the
+25 weights (11 bits), and the half-total is k = (T + 1) >> 1 = ceil(T / 2)
+(10 bits). The center weight enters every sum on its own 7-bit operand as
+{1'b0, w(12)} (section 10.1).
+
+2.7 Weighted median
+-------------------
+
+The u and v components are resolved separately by the same rule. The result
+is the smallest value whose cumulative weight, over the taps sorted by value,
+reaches k. When T > 0 it is always the value of a tap with nonzero weight,
+because zero weights never reach a positive k.
+
+Each engine maps its 25 values to offset binary (sign bit inverted) and
+decides one result bit every two cycles, MSB first:
+
+1. Start with every tap as a candidate and kr = k.
+2. For bit b = 15 down to 0, form S0, the sum of the weights of the
+   candidates whose bit b is 0.
+3. If S0 >= kr, the bit is 0 and candidates with bit b = 1 are dropped.
+   Otherwise the bit is 1, kr becomes kr - S0, and candidates with bit b = 0
+   are dropped.
+4. Invert the sign bit of the 16 decided bits.
+
+The first cycle of a decision registers the gated vote sum S0. The second
+compares it with kr, updates the candidate mask and kr, and registers the
+bit.
+
+2.8 Output flags
+----------------
+
+``occluded`` is the center's own check flag, carried with the window. When
+T = 0 the output is the center's forward vector with ``unfilled`` set.
+Otherwise ``unfilled`` is 0 and the output is the weighted median.
+
+2.9 Parity
+----------
+
+Each stored forward word carries even parity over u, v and the flag. Parity
+is checked only on stored taps inside the stripe, because rows above the
+stripe and columns outside it hold stale words. A failing tap gets weight
+zero and sets STATUS.PARITY_ERROR. While the configuration copy has
+PARITY_INJECT set, every forward word is written with inverted parity, so
+that the path can be tested. The stripe after such a stripe reads no word
+that it did not write itself, and so sees no parity error.
+
+
+3 Pipeline
+==========
+
+3.1 Tokens and the slot rule
+----------------------------
+
+The front pipeline, from ``flow_input`` to the staging register, carries
+tokens. A token is a beat, or a padding token that ``flow_input`` issues
+without waiting for input (section 5.2). Stage En is the register loaded at
+clock edge E0 + n, where E0 is the edge at which the token is accepted or
+issued.
+
+The whole front pipeline moves under one enable, ``advance``. It is false
+only when the staging register is full and cannot be loaded into a lane in
+this cycle.
+
+``flow_input`` issues a token at most every second cycle, on one phase of a
+phase bit that toggles only in advancing cycles. Any two tokens in the
+pipeline are therefore an even number of stages apart. A macro read and a
+write placed an odd number of stages apart can never meet on one macro, and
+this slot rule replaces any arbitration on the arrays. Every macro read
+issues only in an advancing cycle, and its data is captured on the next edge
+whether or not the pipeline advances, because the macro does not hold its
+output after that cycle.
+
+3.2 Front stages
+----------------
+
+The stages of the front pipeline are listed below. The split of the check
+over stages E1 to E7 is fixed by the RTL and is not visible at the ports.
+
+=========  ===================  ================================================
+Stage      Unit                 Contents after the edge
+=========  ===================  ================================================
+E0         ``flow_input``       Token register: beat or padding mark, x, y
+E1 to E7   ``occlusion_check``  Target and limits, backward read and capture,
+                                gather from the word, squares and products
+E1 to E7   ``line_buffer``      Backward word assembly and write
+E6         ``window_unit``      Forward and luma reads of column x
+E8         ``occlusion_check``  Check flag of the token (``chk_flag``)
+E9         ``window_unit``      Window column with the parity of its stored
+                                taps, window register, forward and luma
+                                writes of row y
+E10        ``window_unit``      Table lookups of the window's luma
+                                differences
+E11        ``window_unit``      Gated weights, T, k, staging register
+=========  ===================  ================================================
+
+The depth from the flow port to the window column is fixed at D = 9 cycles.
+The staging register holds 961 bits: tap i at bits [38i + 37 : 38i] as
+{u, v, w}, k at [959:950] and the center flag at [960].
+
+3.3 Lanes
+---------
+
+The staging register loads into lane 0, 1, ..., LANES - 1, 0, ... in window
+order, when the next lane in that order is free. The load takes one cycle. The
+design schedule of one lane, counted from its load edge L, is given below.
+The specified bound is the one of section 5.3.
+
+=================  =============================================================
+Edge               Event
+=================  =============================================================
+L                  Window, mask (all taps) and kr = k in the lane
+L + 1              Vote sums of bit 15 registered in both engines
+L + 2              Bit 15 decided, mask and kr updated
+L + 2j + 2         Bit 15 - j decided (j = 0 to 15)
+L + 32             Bit 0 decided, result complete
+L + 33             Result in the output register, when the output stage is
+                   free and every earlier window has been taken
+=================  =============================================================
+
+A lane is free again once its result has left its engines, at the latest in
+the cycle in which ``output_stage`` takes that result. ``output_stage`` takes
+results strictly in load order.
+
+3.4 Back-pressure
+-----------------
+
+When ``out_ready`` is low, the output register holds its vector, finished
+lanes keep their results, and the staging register waits for a free lane.
+``advance`` then falls, the front pipeline stops, and ``flow_ready`` falls.
+No token, window or result is dropped.
+
+
+4 Memories
+==========
+
+4.1 Arrays
+----------
+
+The nine macros are the platform's fakeram views, each behind a wrapper. Their
+organization is given below.
+
+========  ===================  =====  ==========================================
+Array     Macro                Count  Organization
+========  ===================  =====  ==========================================
+Backward  ``fakeram_256x128``  4      Row r in macro r mod 4, address
+                                      ``((r/4) mod 4)*64 + x/4`` (integer
+                                      division), vector x mod 4 at bits
+                                      [32(x mod 4) +: 32] as {u, v}
+Forward   ``fakeram7_256x34``  4      Row y in macro y mod 4, address x,
+                                      word {u, v, flag, parity} (u at [33:18],
+                                      v at [17:2], flag [1], parity [0])
+Luma      ``fakeram7_256x32``  1      Address x, row y in byte y mod 4
+========  ===================  =====  ==========================================
+
+The backward array holds 16 row slots. The check of row y = r - 7 reads rows
+r - 14 to r, so 15 slots are live and row r is the one being written. The last
+word of a row is partial when W is not a multiple of 4, and its unused vectors
+are never read.
+
+The forward array holds rows y - 4 to y - 1 while row y is checked, and the
+luma array holds the same four rows in its four bytes.
+
+4.2 Access schedule
+-------------------
+
+The accesses of each token are listed below. A beat can have both parts.
+
+===================  ==================================  =========================
+Token                Backward array                      Forward and luma arrays
+===================  ==================================  =========================
+Beat, r < H          Write of row r's word when it is    None from this part
+                     complete (x mod 4 = 3, or
+                     x = W - 1)
+Beat, y >= 0         Read at the target, used only when  Read of column x of rows
+                     the target is in reach              y - 4 to y - 1, then
+                                                         write of row y (luma by
+                                                         byte y mod 4)
+Padding column       None                                None
+Padding row, x < W   None                                Read of column x
+Padding row, x >= W  None                                None
+===================  ==================================  =========================
+
+The forward and luma arrays are read at E6 and written at E9, three stages
+apart, so column x of row y - 4 is read before row y replaces it, and the two
+accesses never meet. The backward read and the backward write are likewise
+placed an odd number of stages apart by ``occlusion_check``. Each macro sees
+at most one access a cycle, and no access needs a wait or a buffer.
+
+4.3 Bypass of row r
+-------------------
+
+A target in row r at or before column x (dv = 7, tx <= x) whose word has not
+yet been written to the macro is taken from the assembly register, which
+already holds beat x's own backward vector. Earlier words of row r are read
+from the macro. A target in row r after column x is occluded without a
+backward vector (section 2.5).
+
+4.4 Simulation models
+---------------------
+
+The kit's fakeram simulation models OR a write into the old word. The
+project's own simulations use models of the same names that overwrite, kept in
+``tests/models``. The RTL does not rely on a macro holding its read data when
+it is not enabled. Timing through the macros uses their typical-only Liberty
+with a 10% derate, and every figure that depends on it is an estimate.
+
+
+5 Throughput and latency
+========================
+
+5.1 Throughput
+--------------
+
+A lane takes 32 cycles a window, so the block sustains one vector every
+32 / LANES cycles against the 8.3 cycles that the camera pipe needs. The rate
+for each lane count is given below.
+
+=====  ==================  ======
+LANES  Cycles per vector   Margin
+=====  ==================  ======
+4      8.00                3.6%
+5      6.40                23%
+6      5.33                36%
+=====  ==================  ======
+
+The input side is not the limit. A row of a 256-wide stripe needs 258
+tokens, which take 516 cycles at the full token rate, against 1,638 cycles
+of lane work with 5 lanes.
+
+The first nine input rows of a stripe (r = 0 to 8) form no window, so a
+stripe's average rate is lower than the steady-state rate. The figure is
+therefore measured in steady state, from the first to the last output vector
+of a 256-wide stripe with the source always valid and the sink always ready.
+The testbench's sustained workload run prints it as
+``FIGURE cycles_per_vector N``.
+
+5.2 Padding
+-----------
+
+The window unit needs two columns right of each row end and two rows below
+the stripe. ``flow_input`` issues them as padding tokens in the next free
+slots, one every two cycles, subject to ``advance``.
+
+* After the last beat of each row with y = r - 7 in 0 to H - 1, it issues
+  padding columns x = W and x = W + 1 of the same y.
+* After the stripe's last beat, it issues padding rows y = H and y = H + 1,
+  each of W + 2 tokens (x = 0 to W + 1).
+
+Without a stall, the padding columns x = W and x = W + 1 are issued 2 and 4
+cycles after the row's last beat. Padding taps lie outside the stripe and
+carry weight zero.
+
+A window is formed for every token with 2 <= x <= W + 1 and 2 <= y <= H + 1.
+Its center is (xc, yc) = (x - 2, y - 2).
+
+5.3 Latency
+-----------
+
+The latency bound is set at the window column. A window that is complete in
+the window column at edge Ew has its vector in the output register, with
+``out_valid`` high, by edge Ew + 38 when a lane is free and the sink is
+ready. The design schedule reaches it at Ew + 36 (two weight stages, one
+load, 32 decision cycles and one output register), which leaves two cycles
+of margin.
+
+With the fixed depth D = 9, the port latencies below follow. They hold at an
+input rate low enough that a lane is free for every window, for example one
+beat every 40 cycles, with the sink always ready.
+
+===================================  ===================================  =========
+Vector                               Counted from                         Bound
+===================================  ===================================  =========
+Interior, xc <= W - 3, yc <= H - 3   Acceptance of beat (xc + 2, yc + 9)  47 cycles
+Right edge, xc = W - 2, yc <= H - 3  Issue of padding column x = W        47 cycles
+Right edge, xc = W - 1, yc <= H - 3  Issue of padding column x = W + 1    47 cycles
+Bottom rows, yc >= H - 2             See below                            See below
+===================================  ===================================  =========
+
+The two padding rows issue a window every two cycles, faster than the lanes
+take them, so the front pipeline stalls and their vectors leave at the lane
+rate. The 38-cycle bound still holds for each of them from the edge at which
+its window is complete in the window column. The bound on the last vector of
+the stripe, counted from the stripe's last beat, is (to be set from the RTL).
+
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+``clk`` is the 1.1 GHz core clock (909 ps). ``aclk`` is ``clk`` divided by
+two outside the block and delivered on its own port, edge-aligned, so every
+rising edge of ``aclk`` is a rising edge of ``clk``. The constraints declare
+``aclk`` as a generated clock of ``clk`` (divide by 2) at the ``aclk`` port.
+No clock is asynchronous, and no crossing has a synchronizer.
+
+Signals between the domains are ordinary synchronous paths. A signal sent from
+``clk`` to ``aclk`` is a level, a toggle, or is held for at least two ``clk``
+cycles, because only every other ``clk`` edge is an ``aclk`` edge.
+
+The macros are clocked by the ungated core clock. Their clock pins join the
+register tree after it is built, and both trees are balanced against each
+other, since the core reads the register file and AXI reads core status. The
+clock enters near the middle of the south edge.
+
+6.2 Reset structure
+-------------------
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are
+asynchronous, active-low inputs. Each passes, in its own domain, through the
+following chain:
+
+1. ``reset_sync``: two flops with asynchronous assertion and synchronous
+   release (not scan flops),
+2. two plain scan flops in series, unreplicated, so that every copy asserts
+   in the same cycle,
+3. a registered, replicated distribution tree,
+4. synchronous, active-high resets of control state only.
+
+Every clock gate's enable is ORed with its domain's reset, so gated registers
+see clock edges while the reset is active. While a domain's distributed reset
+is active, its ports accept nothing. ``flow_ready`` and ``out_valid`` are low
+during the core reset, and every ``s_axi_*ready``, ``bvalid`` and ``rvalid``
+is low during the AXI reset.
+
+6.3 Reset lengths
+-----------------
+
+The minimum length of each reset is given below. Each must be applied with
+its clock running.
+
+===========  ===================
+Reset        Minimum length
+===========  ===================
+``rst_n``    8 ``clk`` cycles
+``aresetn``  4 ``aclk`` cycles
+===========  ===================
+
+Each length covers the synchronizer's release, the two aligning flops and the
+tree, and leaves at least one clearing edge at every copy. The core reset is
+also passed to the AXI domain as a level, which needs at least one ``aclk``
+edge to be seen and cancels a pending START there. Eight ``clk`` cycles are
+four ``aclk`` cycles, so both domains see the core reset for at least that
+long.
+
+The delay from a reset's assertion to its ports going idle, and from its
+release to the first accepted transfer, is (to be set from the RTL). With
+both resets low, both apply, and they may be released in either order.
+
+6.4 Reset of one domain alone
+-----------------------------
+
+``rst_n`` alone aborts the running stripe, empties every pipeline and lane,
+and drops BUSY. The AXI registers keep their values, except that a START
+pending when ``rst_n`` fell is cancelled. A START written while ``rst_n`` is
+held low, from four ``aclk`` cycles after it fell, stays pending and is taken
+after the reset ends. A core reset alone never sets DONE or PARITY_ERROR. The
+beats and vectors of the aborted stripe that are still outside the block are
+dropped by the flow engine and the DMA writer before software writes START
+again, because beats carry no start-of-stripe mark.
+
+``aresetn`` alone returns the register file to its reset values, with
+START_PENDING, DONE and PARITY_ERROR cleared. The running stripe continues on
+its configuration copy. A stripe end or parity event during the AXI reset is
+not recorded, while BUSY still shows the live state.
+
+6.5 Modes
+---------
+
+The two modes are given below.
+
+=========  =========================  ==========================================
+Mode       Clocks                     Conditions
+=========  =========================  ==========================================
+``func``   ``clk`` 909 ps,            ``scan_en`` = 0
+           ``aclk`` 1,818 ps
+``shift``  both 10 ns, edge-aligned   ``scan_en`` = 1, the SoC bypasses its
+                                      divider
+=========  =========================  ==========================================
+
+6.6 Scan
+--------
+
+Scan is full. Every flop except the reset synchronizers' flops is a scan flop.
+The flops are stitched by location into 16 chains, none mixing clock domains.
+Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``aclk``
+domain. No chain ends on a synchronizer's first stage. The chain ports are
+declared in the RTL with ``scan_out`` tied low, and the chains are stitched in
+the flow. The chain lengths are (to be set from the trial synthesis).
+
+6.7 Clock gating
+----------------
+
+Clock gating is explicit in the RTL, through the ``clock_gate`` wrapper on
+``ICGx1_ASAP7_75t_R`` (or a larger ICG of the same family). Its test enable is
+``scan_en`` and its enable is the group's enable ORed with the domain reset.
+Every register group with an enable is gated: lane windows, engine state, the
+window column, the staging register, checker stages, the backward-word
+assembly register, the register file and the configuration copy.
+
+
+7 Timing
+========
+
+7.1 Clocks and margins
+----------------------
+
+Timing is met at the corners and margins listed below.
+
+=============================  =================================================
+Item                           Value
+=============================  =================================================
+Setup corner                   SS, 0.63 V, 100 C
+Hold corners                   SS and FF
+On-chip variation              5% early and late on cells and nets
+Macro derate                   10% early and late (typical-only views)
+Setup uncertainty              27 ps
+Hold uncertainty               8 ps
+``clk`` period (``func``)      909 ps
+``aclk`` period (``func``)     1,818 ps
+Both periods (``shift``)       10 ns
+=============================  =================================================
+
+The decision loop keeps at least 45 ps of setup slack at SS after placement,
+as a reserve for ECO 1 (section 10.1).
+
+7.2 Port budgets in func
+------------------------
+
+Port delays count from the mean clock arrival at the port registers. The
+budgets and the time left inside the block at the setup corner are given
+below.
+
+=========================================  ======  ======  =====================
+Ports                                      Clock   Delay   Left inside
+=========================================  ======  ======  =====================
+``flow_valid``, ``flow_data``,             clk     365 ps  517 ps to the first
+``out_ready`` (in)                                         register
+``flow_ready``, ``out_valid``,             clk     455 ps  427 ps from the last
+``out_data`` (out)                                         register
+``s_axi_*`` inputs                         aclk    820 ps  971 ps
+``s_axi_*`` outputs                        aclk    820 ps  971 ps
+=========================================  ======  ======  =====================
+
+Every minimum delay is 0 ps. "Left inside" is the period less the delay and
+the setup uncertainty, before derates.
+
+7.3 Paths between the clocks
+----------------------------
+
+A path from ``clk`` to ``aclk`` can start on a ``clk`` edge that is not an
+``aclk`` edge, and a path from ``aclk`` to ``clk`` ends on the next ``clk``
+edge. Both are therefore timed in one ``clk`` period (909 ps) for setup and on
+the common edge for hold. No multicycle path is taken between the clocks.
+
+The reset inputs are asynchronous. Their delay to the synchronizers is
+bounded, and no removal check applies to them. The bound is
+(to be set from the trial synthesis).
+
+7.4 Drivers and loads
+---------------------
+
+The driving cells and loads at the ports are given below.
+
+===========================  ===============================================
+Ports                        Driver or load
+===========================  ===============================================
+Data and control inputs      (to be set from the trial synthesis)
+``clk``, ``aclk``            (to be set from the trial synthesis)
+Every output                 (to be set from the trial synthesis)
+===========================  ===============================================
+
+7.5 Port budgets in shift
+-------------------------
+
+In ``shift`` every port is timed against its own clock at 10 ns. The budgets
+are given below.
+
+===========================================  ===========================
+Ports                                        Input and output delay
+===========================================  ===========================
+``scan_in``, ``scan_out`` (chains 0 to 14)   (to be set from the trial
+                                             synthesis)
+``scan_in[15]``, ``scan_out[15]``            (to be set from the trial
+                                             synthesis)
+Flow, output and AXI ports                   (to be set from the trial
+                                             synthesis)
+===========================================  ===========================
+
+
+8 Floorplan
+===========
+
+The floorplan is derived from the plan's cell estimates and the macro sizes.
+Every figure in this section is recomputed once the trial synthesis has set
+LANES and measured the cells.
+
+8.1 Area
+--------
+
+The cell estimates for 5 lanes, before scan, repair and clock buffers, are
+given below.
+
+===============================================  ======  =======  ======  =============
+Unit                                             Flops   Logic    Total   Measured
+===============================================  ======  =======  ======  =============
+Median lanes, 5 x (961 window + 104 engine)      5,350   15,200   20,550  (to be set)
+Window unit (column, lookups, staging)           2,250   5,400    7,650   (to be set)
+Occlusion check (squarers, products, gather)     750     4,250    5,000   (to be set)
+Line buffer, input, output                       550     1,250    1,800   (to be set)
+Registers, configuration copy, AXI               550     1,050    1,600   (to be set)
+Total at synthesis                               9,450   27,150   36,600  (to be set)
+===============================================  ======  =======  ======  =============
+
+The measured column is (to be set from the trial synthesis). Repair, hold and
+clock buffers add about 20% after placement, which gives about 44,000 placed
+cells with 5 lanes and 48,500 with 6. LANES is the value whose synthesized
+count plus the growth seen in a trial placement comes nearest to 48,000
+placed cells (taps and fill excluded), with 4 lanes only if throughput keeps
+its margin.
+
+The macro area is given below.
+
+===================  ===============  =====  =========
+Macro                Size (um)        Count  Area (um2)
+===================  ===============  =====  =========
+``fakeram_256x128``  16.72 x 84.00    4      5,617.9
+``fakeram7_256x34``  8.93 x 42.00     4      1,500.2
+``fakeram7_256x32``  8.36 x 42.00     1      351.1
+Total                                 9      7,469.3
+===================  ===============  =====  =========
+
+8.2 Outline
+-----------
+
+Utilization is the standard-cell and macro area over the core area less the
+keep-out, at the start of placement. The outline follows from the plan's
+figures:
+
+* standard cells with scan flops: about 6,200 um2 (36,600 cells),
+* macros: 7,469 um2,
+* area less the keep-out: (6,200 + 7,469) / 0.46 = 29,716 um2,
+* core area, with the keep-out at 8%: 29,716 / 0.92 = 32,300 um2,
+* 3:2 outline, long east-west: sqrt(32,300 x 1.5) = 220.1 um by 146.7 um.
+
+The first core outline is therefore 220 x 147 um for 5 lanes. It is
+(to be set from the trial synthesis) for the chosen LANES, by the same steps.
+
+8.3 Keep-out
+------------
+
+The top's process and thermal monitor takes the north-east corner, 62 x 42 um
+(2,604 um2, 8.1% of the outline). It is a hard placement blockage and a
+routing blockage on M1 to M5. Signals use M1 to M7, so M6 and M7 may cross
+it. The power grid keeps its M1 to M5 shapes out of it.
+
+8.4 Macro band
+--------------
+
+Every fakeram signal pin lies on M4 along one 42 or 84 um edge, so a macro's
+pins face only east or west. The macros fill a north band 84 um high
+(y = 63 to 147 um) west of the keep-out:
+
+* the backward array in the north-west, as two mirrored pairs (MY then R0),
+  each pair's pins facing one shared channel,
+* the forward macros in two tiers of mirrored pairs, 42 um each, west of the
+  keep-out, with the window unit's read and column logic in and under their
+  channel,
+* the luma macro beside the upper forward pair.
+
+Macros keep R0, MY, MX or R180 only, lie on the placement grid with halos,
+and have soft blockages in their channel mouths. The 128-bit reads converge
+on the checker below the backward array without crossing a macro.
+
+A channel's width follows from the nets that leave its mouth on the vertical
+layers. The net counts assume a shared write-data bus and separate addresses
+in each pair, and are given below.
+
+==================  ===============================================  ====  ======
+Channel             Nets at the mouth                                Nets  Width
+==================  ===============================================  ====  ======
+Backward pair (x2)  2 x 128 read, 128 write, 2 x 8 address,          406   9 um
+                    2 x (we, ce, clk)
+Forward pairs       2 x (2 x 34 read, 34 write, 2 x 8 address,       248   5.5 um
+                    2 x (we, ce, clk))
+Luma                32 read, 32 write, 8 address, 3 control          75    1.7 um
+==================  ===============================================  ====  ======
+
+M3, M5 and M7 offer 27.8, 20.8 and 15.6 vertical tracks per micron, 64.2 in
+all, so 406 nets fill 6.3 um of tracks. The 9 um backward channel leaves about
+a third of them to the power straps and to the nets' turn from the M4 pins.
+The forward and luma widths use the same 45 nets per micron. The forward
+figure assumes that the upper tier's nets leave through the lower tier's
+channel. The widths are checked against the congestion map of the first
+placement, and the final ones are (to be set from the first placement).
+
+The width of the band west of the keep-out is 220 - 62 = 158 um. Its budget is
+given below.
+
+======================================  ==========
+Item                                    Width (um)
+======================================  ==========
+Backward macros, 4 x 16.72              66.9
+Backward channels, 2 x 9                18.0
+Forward macros, one tier, 2 x 8.93      17.9
+Forward channel                         5.5
+Luma macro                              8.4
+Luma channel                            1.7
+Total                                   118.4
+Left for halos and gaps                 39.6
+======================================  ==========
+
+The macro halos are taken from the 39.6 um left, and their values are
+(to be set from the first placement).
+
+8.5 Logic regions
+-----------------
+
+The logic lies in the south band (y = 0 to 63 um) and in the area under the
+keep-out (x = 158 to 220 um, y = 63 to 105 um). The input and line-buffer
+logic, the checker, the AXI registers and the configuration copy are in the
+west, under the backward array. The window unit lies under the forward and
+luma macros, and the lanes fill the east.
+
+The lane region must hold the lane cells at no more than 46% density at the
+start of placement. With about 708 um2 of cells a lane, it needs the area
+given below.
+
+=====  ================  ============  ============================
+LANES  Lane cells (um2)  Region (um2)  West extension beyond x = 158
+=====  ================  ============  ============================
+4      2,832             6,157         None
+5      3,542             7,700         19 um
+6      4,232             9,200         43 um
+=====  ================  ============  ============================
+
+The area under the keep-out and east of x = 158 um gives 62 x 105 = 6,510 um2
+from the south edge to the keep-out. The rest of the region extends west along
+the south band, 63 um high, up to the window unit. The lane cell area is
+(to be set from the trial synthesis).
+
+Each lane is a north-south column of the region. The staging register runs
+along the west side of the lane group, so each of its 961 load bits crosses
+every lane column on one horizontal track. Over a west side of 105 um that is
+9.2 tracks per micron, and over 63 um it is 15.3. M2, M4 and M6 offer 25.9,
+20.8 and 15.6 horizontal tracks per micron. The densities and congestion of
+the placed lane region are (to be set from the first placement).
+
+8.6 Pins
+--------
+
+The pin sides follow the data flow and are given below.
+
+=======================================  =====  ====  ==============================
+Ports                                    Edge   Pins  Span
+=======================================  =====  ====  ==============================
+``flow_valid``, ``flow_ready``,          West   74    South of the backward array,
+``flow_data``                                         y < 63 um
+``out_valid``, ``out_ready``,            East   36    Below the keep-out, y < 105 um
+``out_data``
+``s_axi_*``                              South  106
+``clk``, ``aclk``, ``rst_n``,            South  4     Clocks near the middle
+``aresetn``
+``scan_en``, ``scan_in``, ``scan_out``   South  33
+=======================================  =====  ====  ==============================
+
+
+9 Power grid
+============
+
+The grid is designed for a static drop of at most 2% on each rail (VDD and
+VSS separately). It runs from the M1 rails to straps on the upper layers,
+joins each macro's M4 supply pins, and keeps its M1 to M5 shapes out of the
+keep-out. The block is fed at its supply pins on the top grid layer.
+
+The budget is 2% of the supply. At the nominal 0.7 V this is 14 mV a rail.
+At the SS corner's 0.63 V it is 12.6 mV, and the grid is sized to that
+smaller figure so that the same drop meets the limit at either supply.
+
+The currents are derived as follows.
+
+1. Each ``fakeram_256x128`` is counted at 3 mW and each other macro at
+   1.5 mW, converted to current at the nominal 0.7 V, as listed in the table
+   below.
+2. The standard-cell power is taken from the sustained workload run on the
+   placed netlist, and is (to be set from the power analysis). It is spread
+   over the placed cells, with the lane region at its own density.
+3. The drop of each path is the current it carries times its resistance: the
+   M1 rail between two straps, the vias, and the straps out to the block
+   pins. The strap pitch is the largest that keeps the sum of these drops
+   under 12.6 mV at the worst point, which is expected in the lane region
+   or at the macros furthest from the pins.
+
+=====================  =====  ========  ============  ===========
+Macro                  Count  Power     Current each  Current all
+=====================  =====  ========  ============  ===========
+``fakeram_256x128``    4      3.0 mW    4.29 mA       17.14 mA
+``fakeram7_256x34``    4      1.5 mW    2.14 mA       8.57 mA
+``fakeram7_256x32``    1      1.5 mW    2.14 mA       2.14 mA
+Total                  9      19.5 mW                 27.86 mA
+=====================  =====  ========  ============  ===========
+
+The strap layers and pitch are (to be set from the power analysis), and the
+measured drop of each rail is (to be set from the power analysis). The drop
+at the SoC level adds to the block's own, which *Snare-OFR integration
+notes* covers.
+
+
+10 Late changes
+===============
+
+Both late changes are taken after netlist freeze, as scripts on the routed
+base database. Each has its RTL change as a patch in ``eco/`` that is applied
+to a copy of the RTL, its own sign-off configuration with a frozen start on
+the base database, an equivalence proof against its patched RTL, and the base
+targets. Revision ``snare_ofr_eco1`` is the base with ECO 1 and revision
+``snare_ofr_eco2`` is the base with ECO 2. Outline, pins, macros, power grid
+and clock tree stay as they are. Each change may add or move at most 1% of
+instances, and new flops join existing clock leaves and scan chains.
+
+10.1 ECO 1: center weight doubled
+---------------------------------
+
+ECO 1 doubles the center tap's weight in every engine's vote sum and in the
+total, and so in the half-total:
+
+* S0 counts 2 w(12) when the center is a candidate with bit b = 0,
+* T' = T + w(12) and k' = (T' + 1) >> 1.
+
+A doubled 6-bit weight needs 7 bits (at most 126), and the total then reaches
+at most 1,638, which still fits 11 bits, while k' fits 10 bits. Each
+``vote_sum`` therefore takes the center's gated weight on its own 7-bit port,
+driven by {1'b0, w(12)} in the base, and synthesis keeps its boundary. The
+window unit's total adder is a ``vote_sum`` with the same port. ECO 1 rewires
+each of these ports to {w(12), 1'b0} and adds no logic to the trees. The
+decision loop keeps 45 ps of setup slack at SS for the patch.
+
+10.2 ECO 2: occluded-vector count
+---------------------------------
+
+ECO 2 adds two read-only registers in the core domain. Their rules are given
+below.
+
+* OCC_COUNT (0x040, bits [15:0]) counts the vectors of the running stripe that
+  are accepted at the output with ``occluded`` set. It is cleared when a
+  stripe is taken and saturates at 65,535. A 256 x 256 stripe with every
+  vector occluded therefore reads 65,535, never 0.
+* OCC_LAST (0x044, bits [15:0]) is loaded with the final count, including the
+  stripe's last vector, in the cycle in which a stripe ends. It is held until
+  the next stripe ends, so a START that is taken at once does not clear it.
+  DONE is set after OCC_LAST is loaded, so a read after DONE is seen returns
+  the finished stripe's count.
+* Bits [31:16] of both read 0. Writes to both are ignored.
+* Both reset to 0 with ``rst_n``, so the held count of the last completed
+  stripe does not survive a core reset. ``aresetn`` alone leaves both
+  unchanged, as it leaves BUSY.
+* A stripe aborted by ``rst_n`` does not load OCC_LAST.
+* A read in the cycle in which OCC_COUNT or OCC_LAST changes returns the old or
+  the new value, and the order is free.
+
+The counter adds 16 flops, the final count 16 more, and the read path two
+more words of the read multiplexer, well inside 1% of instances. The free addresses of the base read as 0
+and the region around the register file and output stage keeps free sites.
+In the base revision, 0x040 and 0x044 read 0.
