@@ -56,30 +56,44 @@ module flow_input (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            accepting     <= 1'b0;
-            ready         <= 1'b0;
-            accept_column <= '0;
-            accept_row    <= '0;
+            accepting <= 1'b0;
+            ready     <= 1'b0;
         end else if (stripe_start) begin
-            accepting     <= 1'b1;
-            ready         <= 1'b1;
-            accept_column <= '0;
-            accept_row    <= -14'sd7;
+            accepting <= 1'b1;
+            ready     <= 1'b1;
         end else begin
             if (beat_accept && last_beat) begin
                 accepting <= 1'b0;
             end
 
             ready <= accepting && !(beat_accept && last_beat) && fill_next != 2'd2;
+        end
+    end
 
-            if (beat_accept) begin
-                if (accept_column == cfg_width_m1) begin
-                    accept_column <= '0;
-                    accept_row    <= accept_row + 14'sd1;
-                end else begin
-                    accept_column <= accept_column + 8'd1;
-                end
-            end
+    // Position of the next beat. The gate opens only for an acceptance, a
+    // stripe start or a reset, so flow_valid reaches the gate enable but
+    // not the counter logic.
+    logic accept_clock;
+
+    clock_gate u_accept_gate (
+        .clk        (clk),
+        .enable     (beat_accept || stripe_start || reset),
+        .test_enable(scan_en),
+        .gated_clk  (accept_clock)
+    );
+
+    always_ff @(posedge accept_clock) begin
+        if (reset) begin
+            accept_column <= '0;
+            accept_row    <= '0;
+        end else if (stripe_start) begin
+            accept_column <= '0;
+            accept_row    <= -14'sd7;
+        end else if (accept_column == cfg_width_m1) begin
+            accept_column <= '0;
+            accept_row    <= accept_row + 14'sd1;
+        end else begin
+            accept_column <= accept_column + 8'd1;
         end
     end
 

@@ -282,19 +282,20 @@ module snare_ofr_tb;
     bit          stalled_before     = 0;
     logic [33:0] stalled_data;
 
-    // Issue cycle of the token that completes window (x, y)
+    // Latest issue cycle of the token that completes window (x, y): a beat
+    // waits up to two cycles in the input buffer before it issues
     function automatic longint token_cycle(stripe owner, int x, int y);
         int width;
         int height;
         width  = owner.width;
         height = owner.height;
         if (y < height && x < width) begin
-            return owner.accept_cycle[(y + REACH_ROWS) * width + x];
+            return owner.accept_cycle[(y + REACH_ROWS) * width + x] + 2;
         end
         if (y < height) begin
-            return owner.accept_cycle[(y + REACH_ROWS) * width + width - 1] + 2 * (x - width + 1);
+            return owner.accept_cycle[(y + REACH_ROWS) * width + width - 1] + 2 + 2 * (x - width + 1);
         end
-        return owner.accept_cycle[(height + REACH_ROWS - 1) * width + width - 1] + 4
+        return owner.accept_cycle[(height + REACH_ROWS - 1) * width + width - 1] + 6
                + 2 * ((y - height) * (width + 2) + x + 1);
     endfunction
 
@@ -323,7 +324,7 @@ module snare_ofr_tb;
             if (latency > latency_worst) latency_worst = latency;
         end
         if (cycle > bound) begin
-            report_error($sformatf("latency: vector (%0d, %0d) of %s valid %0d cycles after its token at %0d (bound 47)",
+            report_error($sformatf("latency: vector (%0d, %0d) of %s valid %0d cycles after its token issue at %0d (bound 47)",
                                    x, y, owner.name, latency, token));
         end
     endtask

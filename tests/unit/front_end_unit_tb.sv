@@ -764,13 +764,16 @@ module front_end_unit_tb;
         source_index   = 0;
         source_enabled = 1'b1;
 
-        @(posedge clk);
+        // Sequence inputs change at the falling edge. A clock gate's latch
+        // closes at the rising edge, so in simulation an input that changes
+        // on that edge is taken by the plain flops but not by the gated ones.
+        @(negedge clk);
         stripe_start  <= 1'b1;
         cfg_width_m1  <= 8'(width - 1);
         cfg_height_m1 <= 12'(height - 1);
         cfg_alpha     <= 8'(alpha);
         cfg_beta      <= 16'(beta);
-        @(posedge clk);
+        @(negedge clk);
         stripe_start  <= 1'b0;
     endtask
 
@@ -807,11 +810,19 @@ module front_end_unit_tb;
     task automatic reset_in_stripe();
         start_stripe(9, 12);
         repeat (random_range(150, 400)) @(posedge clk);
-        // The source drops the aborted stripe
+
+        // Reset while the port is ready, so that its first cycle is checked.
+        // It rises after the probe window of the falling edge. The source
+        // drops the aborted stripe.
+        @(negedge clk);
+        while (flow_ready !== 1'b1) begin
+            @(negedge clk);
+        end
+        #0.2;
         reset <= 1'b1;
         source_enabled = 1'b0;
         coverage[RESET_IN_STRIPE]++;
-        repeat (8) @(posedge clk);
+        repeat (8) @(negedge clk);
         reset <= 1'b0;
         run_stripe(6, 10);
     endtask
@@ -829,7 +840,7 @@ module front_end_unit_tb;
         void'($urandom(seed));
 
         reset <= 1'b1;
-        repeat (10) @(posedge clk);
+        repeat (10) @(negedge clk);
         reset <= 1'b0;
         repeat (3) @(posedge clk);
 
