@@ -150,6 +150,14 @@ module snare_ofr_tb;
     end
 
     // -------------------------------------------------------------------------
+    // Random streams of the bench processes, seeded from +seed
+    // -------------------------------------------------------------------------
+    random_stream source_random = new();
+    random_stream sink_random   = new();
+    random_stream axi_random    = new();
+    random_stream poll_random   = new();
+
+    // -------------------------------------------------------------------------
     // Errors and verdict
     // -------------------------------------------------------------------------
     int     error_count = 0;
@@ -186,18 +194,42 @@ module snare_ofr_tb;
     end
 
     // -------------------------------------------------------------------------
-    // Reset watch: ports closed while a domain is held in reset
+    // Reset watch: ports closed in reset, and the exact release latency
     // -------------------------------------------------------------------------
+
+    // Edges are counted from a reset pin's change, the first edge after it being 1
+    localparam int CORE_CLOSED_EDGE = 5;   // rst_n low: no beat or vector from this clk edge
+    localparam int CORE_FIRST_BEAT  = 9;   // rst_n high: first beat of a pending stripe
+    localparam int AXI_CLOSED_EDGE  = 4;   // aresetn low: no ready or valid from this aclk edge
+    localparam int AXI_FIRST_ACCESS = 7;   // aresetn high: first accepted transfer
+
+    // Reset pins follow these levels at the clk falling edge, away from every
+    // rising edge, so that the design and the sampled ports see a reset change
+    // on the same edge
+    logic rst_n_level   = 1'b0;
+    logic aresetn_level = 1'b0;
+
+    always @(negedge clk) begin
+        rst_n   = rst_n_level;
+        aresetn = aresetn_level;
+    end
+
+    // Ports closed while held. A reset held from power-up has no falling
+    // edge, so a synchronizer that starts high clears on the first clock
+    // edge, and the ports close one edge later than after a fall.
     int core_reset_edges = 0;
     int axi_reset_edges  = 0;
+    bit core_power_up    = 1;
+    bit axi_power_up     = 1;
 
     always @(posedge clk) begin
         if (!sampled_rst_n) begin
             core_reset_edges <= core_reset_edges + 1;
         end else begin
             core_reset_edges <= 0;
+            core_power_up    <= 0;
         end
-        if (!sampled_rst_n && core_reset_edges >= 5) begin
+        if (!sampled_rst_n && core_reset_edges + 1 >= CORE_CLOSED_EDGE + int'(core_power_up)) begin
             if (sampled_flow_ready !== 1'b0) report_error("flow_ready high while rst_n is held low");
             if (sampled_out_valid !== 1'b0) report_error("out_valid high while rst_n is held low");
         end
@@ -208,10 +240,81 @@ module snare_ofr_tb;
             axi_reset_edges <= axi_reset_edges + 1;
         end else begin
             axi_reset_edges <= 0;
+            axi_power_up    <= 0;
         end
-        if (!sampled_aresetn && axi_reset_edges >= 4) begin
+        if (!sampled_aresetn && axi_reset_edges + 1 >= AXI_CLOSED_EDGE + int'(axi_power_up)) begin
             if (sampled_awready || sampled_wready || sampled_arready) report_error("AXI ready high while aresetn is held low");
             if (sampled_bvalid || sampled_rvalid) report_error("AXI response valid while aresetn is held low");
+        end
+    end
+
+    // Core release: no beat before edge 9, and a START left pending through
+    // the reset opens flow_ready on exactly that edge
+    int core_release_edge   = 0;
+    bit beat_held           = 0;
+    bit take_expected       = 0;
+    int core_release_checks = 0;
+
+    always @(posedge clk) begin
+        if (!sampled_rst_n) begin
+            core_release_edge = 0;
+        end else if (core_release_edge < CORE_FIRST_BEAT) begin
+            core_release_edge++;
+            if (core_release_edge == 1) beat_held = 1;
+            beat_held = beat_held && sampled_flow_valid;
+            if (core_release_edge < CORE_FIRST_BEAT) begin
+                if (sampled_flow_ready) begin
+                    report_error($sformatf("flow_ready high on clk edge %0d after rst_n rose, first allowed is %0d",
+                                           core_release_edge, CORE_FIRST_BEAT));
+                end
+            end else if (take_expected) begin
+                take_expected = 0;
+                if (!beat_held) begin
+                    report_error("no beat offered across the release of rst_n with START pending");
+                end else begin
+                    core_release_checks++;
+                    if (!sampled_flow_ready) begin
+                        report_error($sformatf("flow_ready low on clk edge %0d after rst_n rose with START pending",
+                                               CORE_FIRST_BEAT));
+                    end
+                end
+            end
+        end
+    end
+
+    // AXI release: no ready before edge 7, and a transfer offered from the
+    // release is accepted on exactly that edge
+    int axi_release_edge   = 0;
+    bit write_held         = 0;
+    bit read_held          = 0;
+    int axi_release_checks = 0;
+
+    always @(posedge aclk) begin
+        if (!sampled_aresetn) begin
+            axi_release_edge = 0;
+        end else if (axi_release_edge < AXI_FIRST_ACCESS) begin
+            axi_release_edge++;
+            if (axi_release_edge == 1) begin
+                write_held = 1;
+                read_held  = 1;
+            end
+            write_held = write_held && sampled_awvalid && sampled_wvalid;
+            read_held  = read_held && sampled_arvalid;
+            if (axi_release_edge < AXI_FIRST_ACCESS) begin
+                if (sampled_awready || sampled_wready || sampled_arready || sampled_bvalid || sampled_rvalid) begin
+                    report_error($sformatf("AXI port open on aclk edge %0d after aresetn rose, first allowed is %0d",
+                                           axi_release_edge, AXI_FIRST_ACCESS));
+                end
+            end else begin
+                if (write_held) begin
+                    axi_release_checks++;
+                    if (!sampled_awready) report_error("write offered from the release of aresetn not accepted on aclk edge 7");
+                end
+                if (read_held) begin
+                    axi_release_checks++;
+                    if (!sampled_arready) report_error("read offered from the release of aresetn not accepted on aclk edge 7");
+                end
+            end
         end
     end
 
@@ -263,12 +366,12 @@ module snare_ofr_tb;
                 flow_data  <= beat_stripe.beats[beat_index];
                 if (source_fixed_gap != 0) begin
                     source_gap_left = source_fixed_gap - 1;
-                end else if (int'($urandom_range(0, 99)) < source_idle_percent) begin
-                    source_gap_left = int'($urandom_range(1, 6));
+                end else if (int'(source_random.range(0, 99)) < source_idle_percent) begin
+                    source_gap_left = int'(source_random.range(1, 6));
                 end
             end else begin
                 flow_valid <= 1'b0;
-                flow_data  <= {$urandom, $urandom, 8'($urandom)};
+                flow_data  <= {source_random.word(), source_random.word(), 8'(source_random.word())};
                 if (source_gap_left != 0) source_gap_left--;
             end
         end
@@ -362,7 +465,7 @@ module snare_ofr_tb;
                 if (recent_out.size() > 8) void'(recent_out.pop_front());
             end
         end
-        out_ready <= !sink_hold && int'($urandom_range(0, 99)) < sink_ready_percent;
+        out_ready <= !sink_hold && int'(sink_random.range(0, 99)) < sink_ready_percent;
     end
 
     // -------------------------------------------------------------------------
@@ -421,8 +524,8 @@ module snare_ofr_tb;
         while (write_busy) @(posedge aclk);
         write_busy    = 1;
         accepted      = -1;
-        address_delay = immediate ? 0 : int'($urandom_range(0, axi_delay_max));
-        data_delay    = immediate ? 0 : int'($urandom_range(0, axi_delay_max));
+        address_delay = immediate ? 0 : int'(axi_random.range(0, axi_delay_max));
+        data_delay    = immediate ? 0 : int'(axi_random.range(0, axi_delay_max));
         step          = 0;
         address_done  = 0;
         data_done     = 0;
@@ -454,7 +557,7 @@ module snare_ofr_tb;
         // Response one aclk cycle later
         first = 1;
         forever begin
-            s_axi_bready <= int'($urandom_range(0, 99)) < axi_ready_percent;
+            s_axi_bready <= int'(axi_random.range(0, 99)) < axi_ready_percent;
             @(posedge aclk);
             if (!sampled_aresetn) begin
                 accepted = -1;
@@ -477,7 +580,7 @@ module snare_ofr_tb;
         read_busy     = 1;
         accepted      = -1;
         data          = 'x;
-        delay         = immediate ? 0 : int'($urandom_range(0, axi_delay_max));
+        delay         = immediate ? 0 : int'(axi_random.range(0, axi_delay_max));
         step          = 0;
         s_axi_araddr  <= address;
         s_axi_arvalid <= (delay == 0);
@@ -498,7 +601,7 @@ module snare_ofr_tb;
         s_axi_arvalid <= 1'b0;
         first = 1;
         forever begin
-            s_axi_rready <= int'($urandom_range(0, 99)) < axi_ready_percent;
+            s_axi_rready <= int'(axi_random.range(0, 99)) < axi_ready_percent;
             @(posedge aclk);
             if (!sampled_aresetn) begin
                 accepted = -1;
@@ -677,12 +780,12 @@ module snare_ofr_tb;
             report_error($sformatf("stripe %s: %0d vectors still missing", owner.name, expect_stripe.size()));
             // Both resets, so that the stripes after it are still judged
             @(posedge aclk);
-            rst_n   <= 1'b0;
-            aresetn <= 1'b0;
+            rst_n_level   = 1'b0;
+            aresetn_level = 1'b0;
             repeat (8) @(posedge clk);
             drop_traffic();
-            rst_n   <= 1'b1;
-            aresetn <= 1'b1;
+            rst_n_level   = 1'b1;
+            aresetn_level = 1'b1;
             repeat (8) @(posedge aclk);
             shadow_reset();
             return;
@@ -721,17 +824,17 @@ module snare_ofr_tb;
 
     // Core reset of a given length in clk cycles
     task automatic pulse_core_reset(int length);
-        rst_n <= 1'b0;
+        rst_n_level = 1'b0;
         repeat (length) @(posedge clk);
-        rst_n <= 1'b1;
+        rst_n_level = 1'b1;
     endtask
 
     // AXI reset of a given length in aclk cycles
     task automatic pulse_axi_reset(int length);
         @(posedge aclk);
-        aresetn <= 1'b0;
+        aresetn_level = 1'b0;
         repeat (length) @(posedge aclk);
-        aresetn <= 1'b1;
+        aresetn_level = 1'b1;
     endtask
 
     // Beats are offered and none is taken for a while
@@ -759,7 +862,7 @@ module snare_ofr_tb;
     initial begin
         forever begin
             @(posedge aclk);
-            if (poll_enable && poll_stripe != null && int'($urandom_range(0, 15)) == 0) begin
+            if (poll_enable && poll_stripe != null && int'(poll_random.range(0, 15)) == 0) begin
                 logic [31:0] value;
                 longint      accepted;
                 stripe       watched;
@@ -786,7 +889,7 @@ module snare_ofr_tb;
     endfunction
 
     function automatic void random_luma(stripe owner);
-        foreach (owner.luma[index]) owner.luma[index] = int'($urandom_range(0, 255));
+        foreach (owner.luma[index]) owner.luma[index] = int'(draw(0, 255));
     endfunction
 
     // Targets outside the stripe, far rows and full-range vectors
@@ -802,19 +905,19 @@ module snare_ofr_tb;
                 index = y * width + x;
                 made.backward_u[index] = signed_range(-20, 20);
                 made.backward_v[index] = signed_range(-20, 20);
-                case ($urandom_range(0, 9))
-                    0: set_step(made, index, -x - 1 - int'($urandom_range(0, 2)), signed_range(-2, 2));
-                    1: set_step(made, index, width - x + int'($urandom_range(0, 2)), signed_range(-2, 2));
-                    2: set_step(made, index, signed_range(-1, 1), -y - 1 - int'($urandom_range(0, 2)));
-                    3: set_step(made, index, signed_range(-1, 1), height - y + int'($urandom_range(0, 2)));
-                    4: set_step(made, index, 0, ($urandom_range(0, 1) == 0) ? 8 : -8);
+                case (draw(0, 9))
+                    0: set_step(made, index, -x - 1 - int'(draw(0, 2)), signed_range(-2, 2));
+                    1: set_step(made, index, width - x + int'(draw(0, 2)), signed_range(-2, 2));
+                    2: set_step(made, index, signed_range(-1, 1), -y - 1 - int'(draw(0, 2)));
+                    3: set_step(made, index, signed_range(-1, 1), height - y + int'(draw(0, 2)));
+                    4: set_step(made, index, 0, (draw(0, 1) == 0) ? 8 : -8);
                     5: begin
-                        made.forward_u[index] = ($urandom_range(0, 1) == 0) ? 32767 : -32768;
+                        made.forward_u[index] = (draw(0, 1) == 0) ? 32767 : -32768;
                         made.forward_v[index] = signed_range(-8, 7);
                     end
                     6: begin
                         made.forward_u[index] = signed_range(-8, 7);
-                        made.forward_v[index] = ($urandom_range(0, 1) == 0) ? 32767 : -32768;
+                        made.forward_v[index] = (draw(0, 1) == 0) ? 32767 : -32768;
                     end
                     default: begin
                         made.forward_u[index] = signed_range(-8, 7);
@@ -842,11 +945,11 @@ module snare_ofr_tb;
         choices = '{0, -1, -2, -3, -4, -5, -6, -7, -8, -9, -12, -16, 1, 2};
         for (int y = 0; y < height; y++) begin
             if (mode == 1) begin
-                steps_u[y] = choices[$urandom_range(0, choices.size() - 1)];
+                steps_u[y] = choices[draw(0, choices.size() - 1)];
                 steps_v[y] = 7;
             end else begin
                 steps_u[y] = signed_range(-3, 3);
-                steps_v[y] = ($urandom_range(0, 2) == 0) ? (($urandom_range(0, 1) == 0) ? 7 : -7) : signed_range(-7, 7);
+                steps_v[y] = (draw(0, 2) == 0) ? ((draw(0, 1) == 0) ? 7 : -7) : signed_range(-7, 7);
             end
         end
 
@@ -862,7 +965,7 @@ module snare_ofr_tb;
                 int target_y;
                 index    = y * width + x;
                 set_step(made, index, steps_u[y], steps_v[y]);
-                if (mode == 1 && $urandom_range(0, 7) == 0) set_step(made, index, -x, 7);
+                if (mode == 1 && draw(0, 7) == 0) set_step(made, index, -x, 7);
                 target_x = x + ((made.forward_u[index] + 8) >>> 4);
                 target_y = y + ((made.forward_v[index] + 8) >>> 4);
                 if (made.inside_stripe(target_x, target_y)) begin
@@ -889,8 +992,8 @@ module snare_ofr_tb;
         step_v     = signed_range(-2, 2);
         random_luma(made);
         for (int index = 0; index < width * height; index++) begin
-            made.forward_u[index]  = 16 * step_u + offsets[$urandom_range(0, 3)];
-            made.forward_v[index]  = 16 * step_v + offsets[$urandom_range(0, 3)];
+            made.forward_u[index]  = 16 * step_u + offsets[draw(0, 3)];
+            made.forward_v[index]  = 16 * step_v + offsets[draw(0, 3)];
             made.backward_u[index] = -16 * step_u + signed_range(-14, 14);
             made.backward_v[index] = -16 * step_v + signed_range(-14, 14);
         end
@@ -951,16 +1054,16 @@ module snare_ofr_tb;
         // Half the pixels exactly at the threshold, some one step off, some full range
         for (int index = 0; index < width * height; index++) begin
             int pick;
-            pick = int'($urandom_range(0, solution_fu.size() - 1));
+            pick = int'(draw(0, solution_fu.size() - 1));
             made.forward_u[index]  = solution_fu[pick];
             made.forward_v[index]  = solution_fv[pick];
             made.backward_u[index] = solution_bu[pick];
             made.backward_v[index] = solution_bv[pick];
-            case ($urandom_range(0, 5))
-                0: made.backward_u[index] += ($urandom_range(0, 1) == 0) ? 1 : -1;
+            case (draw(0, 5))
+                0: made.backward_u[index] += (draw(0, 1) == 0) ? 1 : -1;
                 1: begin
-                    made.backward_u[index] = ($urandom_range(0, 1) == 0) ? 32767 : -32768;
-                    made.backward_v[index] = ($urandom_range(0, 1) == 0) ? 32767 : -32768;
+                    made.backward_u[index] = (draw(0, 1) == 0) ? 32767 : -32768;
+                    made.backward_v[index] = (draw(0, 1) == 0) ? 32767 : -32768;
                 end
                 2: made.backward_v[index] = signed_range(-32768, 32767);
                 default: ;
@@ -1001,11 +1104,11 @@ module snare_ofr_tb;
         for (int number = 0; number < 6; number++) begin
             int width;
             int height;
-            width               = ($urandom_range(0, 2) == 0) ? int'($urandom_range(1, 6)) : int'($urandom_range(7, 40));
-            height              = int'($urandom_range(1, 10));
+            width               = (draw(0, 2) == 0) ? int'(draw(1, 6)) : int'(draw(7, 40));
+            height              = int'(draw(1, 10));
             current             = random_stripe(width, height, "stalls");
-            source_idle_percent = int'($urandom_range(0, 70));
-            sink_ready_percent  = int'($urandom_range(25, 95));
+            source_idle_percent = int'(draw(0, 70));
+            sink_ready_percent  = int'(draw(25, 95));
             // Configuration and START written while the previous stripe runs
             configure(current);
             queue_stripe(current);
@@ -1049,8 +1152,8 @@ module snare_ofr_tb;
         owners.push_back(rounding_stripe(9, 8));
         owners.push_back(rounding_stripe(12, 6));
         owners.push_back(threshold_stripe(12, 6, 0));
-        owners.push_back(threshold_stripe(12, 6, 64 * int'($urandom_range(1, 3))));
-        owners.push_back(threshold_stripe(12, 6, int'($urandom_range(1, 255))));
+        owners.push_back(threshold_stripe(12, 6, 64 * int'(draw(1, 3))));
+        owners.push_back(threshold_stripe(12, 6, int'(draw(1, 255))));
         foreach (owners[entry]) begin
             // Row r cases run once at full rate and once with stalls
             source_idle_percent = (entry % 2 == 0) ? 0 : 50;
@@ -1142,19 +1245,19 @@ module snare_ofr_tb;
         for (int trial = 0; trial < 48; trial++) begin
             logic [11:0] address;
             logic [3:0]  strobe;
-            case ($urandom_range(0, 4))
+            case (draw(0, 4))
                 0: address = SIZE_ADDRESS;
                 1: address = THRESH_ADDRESS;
-                2: address = WEIGHT_ADDRESS + 12'(4 * $urandom_range(0, 7));
-                3: address = 12'(4 * $urandom_range(0, 1023));
-                default: address = 12'(4 * $urandom_range(16, 18));
+                2: address = WEIGHT_ADDRESS + 12'(4 * draw(0, 7));
+                3: address = 12'(4 * draw(0, 1023));
+                default: address = 12'(4 * draw(16, 18));
             endcase
             // Address bits [1:0] are ignored
-            address = address | 12'($urandom_range(0, 3));
-            strobe  = 4'($urandom_range(0, 15));
+            address = address | 12'(draw(0, 3));
+            strobe  = 4'(draw(0, 15));
             if (address[11:2] == 10'd0) strobe[0] = 1'b0;
             if (address[11:2] == 10'd1) continue;
-            write_register(address, $urandom, strobe);
+            write_register(address, draw_word(), strobe);
             read_register(address, value);
             if (value !== shadow_read(address)) begin
                 report_error($sformatf("register %h reads %h after a write with strobe %b, expected %h", address, value, strobe, shadow_read(address)));
@@ -1180,9 +1283,9 @@ module snare_ofr_tb;
         for (int trial = 0; trial < 4; trial++) begin
             logic [11:0] address;
             logic [31:0] data;
-            address = (trial % 2 == 0) ? SIZE_ADDRESS : WEIGHT_ADDRESS + 12'(4 * $urandom_range(0, 7));
+            address = (trial % 2 == 0) ? SIZE_ADDRESS : WEIGHT_ADDRESS + 12'(4 * draw(0, 7));
             old_value = shadow_read(address);
-            data    = $urandom;
+            data    = draw_word();
             fork
                 axi_write(address, data, 4'hF, write_cycle, 1);
                 axi_read(address, value, read_cycle, 1);
@@ -1248,7 +1351,7 @@ module snare_ofr_tb;
         stripe next;
         launch(running);
         wait_started(running);
-        repeat ($urandom_range(20, 200)) @(posedge clk);
+        repeat (draw(20, 200)) @(posedge clk);
         if (with_start_pending) begin
             next = random_stripe(3, 2, "cancelled");
             configure(next);
@@ -1275,12 +1378,12 @@ module snare_ofr_tb;
         running = random_stripe(20, 8, "core_reset");
         launch(running);
         wait_started(running);
-        repeat ($urandom_range(100, 300)) @(posedge clk);
+        repeat (draw(100, 300)) @(posedge clk);
         next = random_stripe(6, 3, "after_core_reset");
         configure(next);
         source_idle_percent = 0;
         @(posedge aclk);
-        rst_n <= 1'b0;
+        rst_n_level = 1'b0;
         repeat (6) @(posedge clk);
         source_flush = 1;
         expect_stripe.delete();
@@ -1288,7 +1391,7 @@ module snare_ofr_tb;
         @(posedge clk);
         queue_stripe(next);
         @(posedge clk);
-        rst_n <= 1'b1;
+        rst_n_level = 1'b1;
         axi_write(CTRL_ADDRESS, 32'h1, 4'hF, accepted, 1);
         wait_stripe(next);
         check_registers("after the core reset");
@@ -1302,7 +1405,7 @@ module snare_ofr_tb;
         running = random_stripe(24, 8, "axi_reset");
         launch(running);
         wait_started(running);
-        repeat ($urandom_range(50, 150)) @(posedge clk);
+        repeat (draw(50, 150)) @(posedge clk);
         pulse_axi_reset(4);
         shadow_reset();
         // A write in the first aclk cycle after the reset
@@ -1328,6 +1431,35 @@ module snare_ofr_tb;
         wait_stripe(running);
         clear_sticky();
 
+        // Accesses offered from the release of aresetn, released in either aclk phase
+        for (int trial = 0; trial < 6; trial++) begin
+            logic [31:0] data;
+            longint      write_cycle;
+            longint      read_cycle;
+            data = draw_word();
+            @(posedge aclk);
+            aresetn_level = 1'b0;
+            repeat (4 + trial % 3) @(posedge aclk);
+            if (trial % 2 == 1) @(posedge clk);
+            aresetn_level = 1'b1;
+            shadow_reset();
+            case (trial % 3)
+                0: axi_write(THRESH_ADDRESS, data, 4'hF, write_cycle, 1);
+                1: axi_read(SIZE_ADDRESS, value, read_cycle, 1);
+                default: begin
+                    fork
+                        axi_write(THRESH_ADDRESS, data, 4'hF, write_cycle, 1);
+                        axi_read(SIZE_ADDRESS, value, read_cycle, 1);
+                    join
+                end
+            endcase
+            if (trial % 3 != 1) shadow_write(THRESH_ADDRESS, data, 4'hF);
+            if (trial % 3 != 0 && value !== SIZE_RESET) report_error($sformatf("SIZE reads %h in the access from the AXI release", value));
+        end
+        check_registers("after accesses from the AXI release");
+        $display("resets: %0d accesses checked from the release of aresetn", axi_release_checks);
+        if (axi_release_checks < 8) report_error($sformatf("%0d accesses checked from the AXI release, expected at least 8", axi_release_checks));
+
         // AXI reset while idle: registers return to their defaults
         configure(random_stripe(8, 8, "idle_values"));
         write_register(STATUS_ADDRESS, 32'h6);
@@ -1346,14 +1478,14 @@ module snare_ofr_tb;
         running = random_stripe(16, 6, "both_resets");
         launch(running);
         wait_started(running);
-        repeat ($urandom_range(50, 200)) @(posedge clk);
+        repeat (draw(50, 200)) @(posedge clk);
         @(posedge aclk);
         fork
             pulse_core_reset(8);
             begin
-                aresetn <= 1'b0;
+                aresetn_level = 1'b0;
                 repeat (4) @(posedge aclk);
-                aresetn <= 1'b1;
+                aresetn_level = 1'b1;
             end
         join
         drop_traffic();
@@ -1366,21 +1498,27 @@ module snare_ofr_tb;
         // Random traffic, then a random reset
         for (int trial = 0; trial < 4; trial++) begin
             int choice;
-            running = random_stripe(int'($urandom_range(2, 24)), int'($urandom_range(1, 8)), "random_state");
-            source_idle_percent = int'($urandom_range(0, 60));
-            sink_ready_percent  = int'($urandom_range(30, 100));
+            running = random_stripe(int'(draw(2, 24)), int'(draw(1, 8)), "random_state");
+            source_idle_percent = int'(draw(0, 60));
+            sink_ready_percent  = int'(draw(30, 100));
             launch(running);
             wait_started(running);
-            repeat ($urandom_range(0, 600)) @(posedge clk);
-            choice = int'($urandom_range(0, 2));
+            repeat (draw(0, 600)) @(posedge clk);
+            choice = int'(draw(0, 2));
             @(posedge aclk);
             #(0.2 * period_ns);
-            if (choice != 1) rst_n = 1'b0;
-            if (choice != 0) aresetn = 1'b0;
-            repeat ($urandom_range(8, 20)) @(posedge clk);
+            if (choice != 1) begin
+                rst_n       = 1'b0;
+                rst_n_level = 1'b0;
+            end
+            if (choice != 0) begin
+                aresetn       = 1'b0;
+                aresetn_level = 1'b0;
+            end
+            repeat (draw(8, 20)) @(posedge clk);
             @(posedge aclk);
-            rst_n   <= 1'b1;
-            aresetn <= 1'b1;
+            rst_n_level   = 1'b1;
+            aresetn_level = 1'b1;
             if (choice != 1) begin
                 drop_traffic();
             end
@@ -1419,11 +1557,11 @@ module snare_ofr_tb;
                     begin
                         do @(posedge aclk); while (!(sampled_awvalid && sampled_awready));
                         repeat (delay) @(posedge clk);
-                        if (kind != 1) rst_n <= 1'b0;
-                        if (kind != 0) aresetn <= 1'b0;
+                        if (kind != 1) rst_n_level = 1'b0;
+                        if (kind != 0) aresetn_level = 1'b0;
                         repeat (8) @(posedge clk);
-                        rst_n   <= 1'b1;
-                        aresetn <= 1'b1;
+                        rst_n_level   = 1'b1;
+                        aresetn_level = 1'b1;
                     end
                 join
                 if (kind != 0) shadow_reset();
@@ -1463,18 +1601,25 @@ module snare_ofr_tb;
         source_idle_percent = 0;
         sink_ready_percent  = 100;
 
-        // START written during the core reset is taken after it; a beat in its first cycle
-        first = random_stripe(5, 3, "start_in_reset");
-        configure(first);
-        queue_stripe(first);
-        @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (10) @(posedge clk);
-        write_start();
-        check_status(4'b1000, 4'b1001, "START written during the core reset");
-        @(posedge clk);
-        rst_n <= 1'b1;
-        wait_stripe(first);
+        // START written during the core reset is taken after it, with the
+        // first beat on the first edge that the release allows
+        for (int trial = 0; trial < 4; trial++) begin
+            first = random_stripe(5 - trial, 3, $sformatf("start_in_reset_%0d", trial));
+            configure(first);
+            queue_stripe(first);
+            @(posedge clk);
+            rst_n_level = 1'b0;
+            repeat (10) @(posedge clk);
+            write_start();
+            check_status(4'b1000, 4'b1001, "START written during the core reset");
+            repeat (1 + trial) @(posedge clk);
+            take_expected = 1;
+            rst_n_level   = 1'b1;
+            wait_stripe(first);
+            if (first.first_beat_cycle < 0) report_error("no beat taken after the core reset");
+        end
+        $display("start: %0d first beats checked from the release of rst_n", core_release_checks);
+        if (core_release_checks != 4) report_error($sformatf("%0d of 4 core releases checked", core_release_checks));
 
         // START in each cycle after the core reset ends
         for (int delay = 0; delay < 10; delay++) begin
@@ -1482,9 +1627,9 @@ module snare_ofr_tb;
             configure(first);
             queue_stripe(first);
             @(posedge aclk);
-            rst_n <= 1'b0;
+            rst_n_level = 1'b0;
             repeat (8) @(posedge clk);
-            rst_n <= 1'b1;
+            rst_n_level = 1'b1;
             repeat (delay) @(posedge clk);
             axi_write(CTRL_ADDRESS, 32'h1, 4'hF, accepted, 1);
             wait_stripe(first);
@@ -1699,16 +1844,24 @@ module snare_ofr_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("error_limit=%d", error_limit));
         verbose = $test$plusargs("verbose");
-        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+        // Streams from +seed, or seed 1 without it
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        stripe_random.reseed(seed, 0);
+        source_random.reseed(seed, 1);
+        sink_random.reseed(seed, 2);
+        axi_random.reseed(seed, 3);
+        poll_random.reseed(seed, 4);
         shadow_reset();
 
         // Both resets from time zero
-        rst_n   = 1'b0;
-        aresetn = 1'b0;
+        rst_n_level   = 1'b0;
+        aresetn_level = 1'b0;
         repeat (12) @(posedge clk);
         @(posedge aclk);
-        rst_n   <= 1'b1;
-        aresetn <= 1'b1;
+        rst_n_level   = 1'b1;
+        aresetn_level = 1'b1;
         repeat (6) @(posedge aclk);
 
         case (test_name)

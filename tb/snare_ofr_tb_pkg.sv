@@ -23,13 +23,61 @@ package snare_ofr_tb_pkg;
 
     localparam int REACH_ROWS = 7;
 
+    // -------------------------------------------------------------------------
+    // Random streams
+    // -------------------------------------------------------------------------
+
+    // Every random choice of a run comes from a stream seeded from +seed, so
+    // that a run repeats whatever seed the simulator itself was given.
+    class random_stream;
+        local longint unsigned state;
+
+        function new();
+            state = 0;
+        endfunction
+
+        // Each process has its own stream, distinct for every seed
+        function void reseed(int seed, int stream);
+            state = {32'(seed), 32'(stream)} ^ 64'h6A09_E667_F3BC_C908;
+        endfunction
+
+        // SplitMix64 step
+        function int unsigned word();
+            longint unsigned mixed;
+            state = state + 64'h9E37_79B9_7F4A_7C15;
+            mixed = state;
+            mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+            mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+            mixed = mixed ^ (mixed >> 31);
+            return mixed[63:32];
+        endfunction
+
+        // Uniform from low to high
+        function int unsigned range(int unsigned low, int unsigned high);
+            longint unsigned span;
+            span = longint'(high) - longint'(low) + 1;
+            return low + 32'(longint'(word()) % span);
+        endfunction
+    endclass
+
+    // Stripe generator and test choices
+    random_stream stripe_random = new();
+
+    function automatic int unsigned draw(int unsigned low, int unsigned high);
+        return stripe_random.range(low, high);
+    endfunction
+
+    function automatic int unsigned draw_word();
+        return stripe_random.word();
+    endfunction
+
     // Default table entry
     function automatic logic [5:0] default_entry(int index);
         return 6'(63 - 2 * index);
     endfunction
 
     function automatic int signed_range(int low, int high);
-        return low + int'($urandom_range(0, high - low));
+        return low + int'(draw(0, high - low));
     endfunction
 
     function automatic int absolute(int value);
@@ -125,23 +173,23 @@ package snare_ofr_tb_pkg;
 
         // Random configuration
         function void randomize_config();
-            alpha         = int'($urandom_range(0, 255));
-            beta          = int'($urandom_range(0, 3000));
+            alpha         = int'(draw(0, 255));
+            beta          = int'(draw(0, 3000));
             parity_inject = 0;
-            case ($urandom_range(0, 3))
+            case (draw(0, 3))
                 0: begin
                     foreach (weight_table[index]) weight_table[index] = default_entry(index);
                 end
                 1: begin
-                    foreach (weight_table[index]) weight_table[index] = 6'($urandom_range(0, 63));
+                    foreach (weight_table[index]) weight_table[index] = 6'(draw(0, 63));
                 end
                 2: begin
                     foreach (weight_table[index]) begin
-                        weight_table[index] = ($urandom_range(0, 2) == 0) ? 6'd0 : 6'($urandom_range(1, 63));
+                        weight_table[index] = (draw(0, 2) == 0) ? 6'd0 : 6'(draw(1, 63));
                     end
                 end
                 default: begin
-                    foreach (weight_table[index]) weight_table[index] = 6'($urandom_range(0, 7));
+                    foreach (weight_table[index]) weight_table[index] = 6'(draw(0, 7));
                 end
             endcase
         endfunction
@@ -155,9 +203,9 @@ package snare_ofr_tb_pkg;
             int luma_step;
             drift_u   = signed_range(-48, 48);
             drift_v   = signed_range(-100, 100);
-            spread    = int'($urandom_range(4, 40));
-            noise     = int'($urandom_range(0, 24));
-            luma_step = int'($urandom_range(0, 12));
+            spread    = int'(draw(4, 40));
+            noise     = int'(draw(0, 24));
+            luma_step = int'(draw(0, 12));
             for (int y = 0; y < height; y++) begin
                 for (int x = 0; x < width; x++) begin
                     int index;
@@ -166,18 +214,18 @@ package snare_ofr_tb_pkg;
                     forward_v[index]  = drift_v + signed_range(-spread, spread);
                     backward_u[index] = -drift_u + signed_range(-noise, noise);
                     backward_v[index] = -drift_v + signed_range(-noise, noise);
-                    if ($urandom_range(0, 31) == 0) begin
+                    if (draw(0, 31) == 0) begin
                         forward_u[index] = signed_range(-32768, 32767);
                     end
-                    if ($urandom_range(0, 31) == 0) begin
+                    if (draw(0, 31) == 0) begin
                         forward_v[index] = signed_range(-32768, 32767);
                     end
-                    if ($urandom_range(0, 31) == 0) begin
+                    if (draw(0, 31) == 0) begin
                         backward_u[index] = signed_range(-32768, 32767);
                         backward_v[index] = signed_range(-32768, 32767);
                     end
-                    if ($urandom_range(0, 1) == 0) begin
-                        luma[index] = int'($urandom_range(0, 255));
+                    if (draw(0, 1) == 0) begin
+                        luma[index] = int'(draw(0, 255));
                     end else begin
                         luma[index] = (128 + luma_step * (x - y) + signed_range(-20, 20)) & 255;
                     end
@@ -194,7 +242,7 @@ package snare_ofr_tb_pkg;
                     logic [71:0] word;
                     int          y;
                     y    = row - REACH_ROWS;
-                    word = {$urandom, $urandom, 8'($urandom)};
+                    word = {draw_word(), draw_word(), 8'(draw_word())};
                     if (row < height) begin
                         word[71:56] = 16'(backward_u[row * width + x]);
                         word[55:40] = 16'(backward_v[row * width + x]);
