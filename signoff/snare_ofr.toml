@@ -37,3 +37,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis by the flow's scan stage"
+
+# ---------------------------------------------------------------- ports
+# Drivers and loads of the specification; shift-mode budgets of 4 ns
+# each way, and the scan ports' func-mode budgets equal to the streams'
+[[timing.port]]
+name   = ["clk", "aclk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Snare-OFR implementation flow and tests
+# ------------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+
+# ---------------------------------------------------------------- settings
+DESIGN    = snare_ofr
+LANES    ?= 5
+THREADS  ?= 4
+BUILD    ?= $(ROOT)/build/$(DESIGN)
+ORFS_WORK = $(BUILD)/orfs
+RESULTS   = $(ORFS_WORK)/results/asap7/$(DESIGN)/lanes$(LANES)
+OPENROAD  = openroad -exit -no_splash -threads $(THREADS)
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given
+# here; DFFHQx4 is added because it has no scan twin
+DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach name,fakeram_256x128 fakeram7_256x34 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(name).lef)
+PYTHON_EXE ?= python3
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       WORK_HOME=$(ORFS_WORK) \
+       LANES=$(LANES) \
+       NUM_CORES=$(THREADS) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+STAGE = cd $(ROOT) && PROJECT_ROOT=$(ROOT) BUILD_DIR=$(BUILD) LANES=$(LANES) \
+        DONT_USE_CELLS="$(DONT_USE)" $(OPENROAD)
+
+export PROJECT_ROOT = $(ROOT)
+
+.PHONY: all synth floorplan pdn scan place cts route finish test test-model test-units check check-bad report early ci-flow image clean
+
+all: place
+
+# ---------------------------------------------------------------- synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth_keep.tcl flow/scripts/check_synth.tcl \
+                    constraints/func.sdc constraints/common.sdc
+	mkdir -p $(BUILD)
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/lanes$(LANES)/synth_stat.txt $(BUILD)/1_synth_stat.txt
+	$(STAGE) $(ROOT)/flow/scripts/check_synth.tcl | tee $(BUILD)/1_synth_check.log
+
+# ---------------------------------------------------------------- floorplan
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl
+	$(STAGE) $(ROOT)/flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+# ---------------------------------------------------------------- power grid
+pdn: $(BUILD)/3_pdn.odb
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl
+	$(STAGE) $(ROOT)/flow/scripts/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
+
+# ---------------------------------------------------------------- scan flops
+scan: $(BUILD)/4_scan.odb
+
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scripts/scan_replace.tcl flow/scripts/common.tcl
+	$(STAGE) $(ROOT)/flow/scripts/scan_replace.tcl 2>&1 | tee $(BUILD)/4_scan.log
+
+# ---------------------------------------------------------------- placement
+place: $(BUILD)/5_place.odb
+
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/common.tcl \
+                      constraints/func.sdc constraints/common.sdc
+	$(STAGE) $(ROOT)/flow/scripts/place.tcl 2>&1 | tee $(BUILD)/5_place.log
+	$(MAKE) --no-print-directory check
+
+# ---------------------------------------------------------------- later stages
+cts route finish:
+	@echo "$@: not written yet" && false
+
+# ---------------------------------------------------------------- checks
+check: $(BUILD)/5_place.odb
+	$(STAGE) $(ROOT)/flow/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/5_check.log
+
+check-bad: $(BUILD)/5_place.odb
+	cd $(ROOT) && BUILD=$(BUILD) THREADS=$(THREADS) tests/flow/check_floorplan_bad.sh
+
+report: $(BUILD)/5_place.odb
+	$(STAGE) $(ROOT)/flow/scripts/report_place.tcl 2>&1 | tee $(BUILD)/5_report.log
+
+early: $(BUILD)/5_place.odb
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early
+
+image: $(BUILD)/5_place.png
+
+$(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/scripts/layout_image.py
+	$(STAGE) $(ROOT)/flow/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/5_place.def $@ $(LEF_FILES)
+
+ci-flow: place check-bad early
+
+# Reference model, unit benches, then the sign-off command's function checks
+test: test-model test-units
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/function
+
+test-model:
+	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider model
+
+test-units:
+	cd $(ROOT) && tests/unit/run_control.sh
+	cd $(ROOT) && tests/unit/run_front_end.sh
+	cd $(ROOT) && tests/unit/run_window_unit.sh
+	cd $(ROOT) && tests/unit/run_median_lane.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------------------
+# backend.mk
+# Clock trees, routing, finish, GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route finish gds views
+
+# ---------------------------------------------------------------- corners
+# The platform's WC and BC Liberty lists in the three Vt flavours; the SRAM
+# views are typical only and serve both corners
+LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIBS = $(foreach name,fakeram_256x128 fakeram7_256x34 fakeram7_256x32,$(LIB_DIR)/$(name).lib)
+
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(SRAM_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+
+BACKEND_SCRIPTS = flow/scripts/corners.tcl constraints/func.sdc constraints/common.sdc
+
+# ---------------------------------------------------------------- clock trees
+cts: $(BUILD)/6_cts.odb
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS)
+	$(STAGE) $(ROOT)/flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/6_cts.log
+
+# ---------------------------------------------------------------- routing
+route: $(BUILD)/8_route.odb
+
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_SCRIPTS)
+	$(STAGE) $(ROOT)/flow/scripts/global_route.tcl 2>&1 | tee $(BUILD)/7_groute.log
+
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/scripts/detail_route.tcl
+	$(STAGE) $(ROOT)/flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
+
+# ---------------------------------------------------------------- finish
+# Database, DEF, netlist, SPEF of each corner and SDC in one session
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+
+$(BUILD)/6_final.odb: $(BUILD)/8_route.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
+	$(STAGE) $(ROOT)/flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/layout_image.py
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/6_final.def $@ $(LEF_FILES)
+
+# ---------------------------------------------------------------- GDS
+# The platform's KLayout technology carries the layer map; its LEF paths are
+# written relative to the DEF's folder, or the signal vias are lost
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template      $< \
+	    --output        $@ \
+	    --lef-files     $(LEF_FILES) \
+	    --reference-dir $(BUILD)
+
+# The SRAMs have no layout in the kit and stay empty cells
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    -rd design_name=$(DESIGN) \
+	    -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+# ---------------------------------------------------------------- views
+VIEWS = $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN).lef \
+       $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).gds
+
+# One openroad session for each corner's timing model
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	export VIEW_CORNER=$*; $(STAGE) $(ROOT)/flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS)/write_views_$*.log
+
+# The abstract comes from the first corner's session
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_$(firstword $(CORNERS)).lib
+	test -f $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final_$*.spef $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.sdc $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@

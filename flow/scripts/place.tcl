@@ -1,0 +1,217 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching, repair, detailed placement
+# ------------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_ROOT) flow scripts common.tcl]
+
+set start [clock seconds]
+load_stage 4_scan
+set_dont_use_cells
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ---------------------------------------------------------------- lane columns
+# The placer's region mode counts every cell outside a region as a fixed
+# obstacle inside it (negative target density, GPL-0302), so the lane
+# columns are kept in two passes. The first places the design around the
+# blocked lane area. Each lane is then scaled into its column and
+# legalized there, and fixed while the second pass places the rest again
+# around the lanes, free to fill the columns up to the target density.
+set block [ord::get_db_block]
+set first_density  0.90
+set second_density 0.55
+
+set lane_groups {}
+set lane_blockages {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set boxes {}
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend lane_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set lane_groups [$group getName] [list $boxes [lmap inst [$group getInsts] {$inst getName}]]
+}
+
+# Members are held by name, since the placer's timing mode may remove buffers
+proc lane_members {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
+
+proc make_regions {lane_groups} {
+    set block [ord::get_db_block]
+    dict for {name entry} $lane_groups {
+        lassign $entry boxes names
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [lane_members $names] {
+            $group addInst $inst
+        }
+    }
+}
+
+# ---------------------------------------------------------------- first pass
+drop_regions
+global_placement \
+    -density   $first_density \
+    -pad_left  1 \
+    -pad_right 1
+
+puts "PLACE first pass done after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------- lanes into columns
+# Each lane keeps the order of its cells from the first pass: a cell's rank
+# in x and in y sets its place in the column, which spreads the lane evenly
+# over the column's bounding box; a cell that falls outside the column's
+# boxes moves to the nearest one
+dict for {name entry} $lane_groups {
+    lassign $entry boxes names
+    set members [lane_members $names]
+    set count [llength $members]
+    set rx1 1e12; set ry1 1e12; set rx2 -1e12; set ry2 -1e12
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        set rx1 [expr {min($rx1, $bx1)}]; set rx2 [expr {max($rx2, $bx2)}]
+        set ry1 [expr {min($ry1, $by1)}]; set ry2 [expr {max($ry2, $by2)}]
+    }
+    set placed [lmap inst $members {list $inst {*}[$inst getLocation]}]
+    set rank 0
+    foreach entry [lsort -integer -index 1 $placed] {
+        dict set new_x [lindex $entry 0] [expr {$rx1 + ($rx2 - $rx1 - 500) * $rank / max(1, $count - 1)}]
+        incr rank
+    }
+    set rank 0
+    foreach entry [lsort -integer -index 2 $placed] {
+        dict set new_y [lindex $entry 0] [expr {$ry1 + ($ry2 - $ry1 - 300) * $rank / max(1, $count - 1)}]
+        incr rank
+    }
+    foreach inst $members {
+        set nx [dict get $new_x $inst]
+        set ny [dict get $new_y $inst]
+        set best {}
+        set best_distance 1e18
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            set cx [expr {min(max($nx, $bx1), $bx2 - 500)}]
+            set cy [expr {min(max($ny, $by1), $by2 - 300)}]
+            set distance [expr {abs($cx - $nx) + abs($cy - $ny)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $cx $cy]
+            }
+        }
+        $inst setLocation {*}[lmap value $best {expr {int($value)}}]
+    }
+}
+
+foreach blockage $lane_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+# Lane cells may sit far from a free site of their column, so the
+# legalizer's reach is the whole die here
+make_regions $lane_groups
+detailed_placement -max_displacement {2000 400}
+
+# ---------------------------------------------------------------- second pass
+drop_regions
+dict for {name entry} $lane_groups {
+    foreach inst [lane_members [lindex $entry 1]] {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+global_placement \
+    -skip_initial_place \
+    -density   $second_density \
+    -timing_driven \
+    -timing_driven_net_reweight_overflow {60 30} \
+    -pad_left  1 \
+    -pad_right 1
+
+# The lanes stay legal in their columns from here on. The regions are left
+# out until the end, since the legalizer stalls on them once the rest of the
+# design is placed around the lanes
+dict for {name entry} $lane_groups {
+    foreach inst [lane_members [lindex $entry 1]] {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+puts "PLACE global placement done after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------- scan chains
+source [file join $project_root flow scripts scan_stitch.tcl]
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+
+repair_design -slew_margin 20 -cap_margin 20
+puts "PLACE repair_design done after [expr {[clock seconds] - $start}] s"
+
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -skip_pin_swap -setup_margin 10 -max_passes 4
+puts "PLACE repair_timing done after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------- detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The lane regions are kept in the database for the later stages
+make_regions $lane_groups
+
+estimate_parasitics -placement
+write_db [file join $build_dir 5_place.odb]
+
+# ---------------------------------------------------------------- reports
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+foreach clock_name {clk aclk} {
+    report_checks -path_delay max -group_path_count 5 -path_group $clock_name -format end \
+        > [file join $reports 5_place_endpoints_$clock_name.rpt]
+    report_checks -path_delay max -path_group $clock_name -fields {slew cap fanout} \
+        > [file join $reports 5_place_worst_$clock_name.rpt]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $reports 5_place_electrical.rpt]
+
+set cell_counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_.*$} $master {} family
+    dict incr cell_counts $family
+}
+set counts [open [file join $reports 5_place_cells.rpt] w]
+foreach {family count} [lsort -stride 2 -index 1 -integer -decreasing $cell_counts] {
+    puts $counts [format "%-20s %8d" $family $count]
+}
+close $counts
+
+puts "PLACE done after [expr {[clock seconds] - $start}] s"
