@@ -47,7 +47,9 @@ The findings, with their severity, fix and covering run, are listed below.
        them, sum 25 operands and halve the total in 909 ps, beside a loop
        that needs the same kind of sum.
      - Serious
-     - Two weight stages. Lookups are formed at E10 and gating, T and k at
+     - Two weight stages after the window column. The lookups are
+       registered with the window column at E9, the gated weights are summed
+       in carry-save form at E10, and k and the staging register follow at
        E11 (section 3.2).
      - ``runs/first_placement.rst``: the window unit's worst paths at SS with
        scan flops, clock gates, OCV and uncertainty. Sign-off timing of
@@ -60,6 +62,7 @@ The findings, with their severity, fix and covering run, are listed below.
      - The rate is measured in steady state, from the first to the last
        output of a 256-wide stripe with an always-valid source and an
        always-ready sink. Four lanes only with margin (section 5.1).
+       ``LANES`` is 5, which gives 6.40 cycles a vector (section 1.1).
      - ``+test=workload``, which prints ``FIGURE cycles_per_vector``, held to
        8.3 by the sign-off goal ``bench_cycles_per_vector``.
    * - R4
@@ -179,7 +182,7 @@ The findings, with their severity, fix and covering run, are listed below.
        were drawn for 5.
      - Minor
      - LANES is set from the trial synthesis, and the outline and lane
-       region are computed for it (sections 8.1, 8.2).
+       region are computed for it. ``LANES`` is 5 (sections 1.1, 8.1, 8.2).
      - ``runs/trial_synthesis.rst``: cell counts for each lane count tried.
    * - R18
      - Fakeram signal pins lie on one east or west edge, so forward and luma
@@ -187,8 +190,10 @@ The findings, with their severity, fix and covering run, are listed below.
        were missing from the band's width.
      - Minor
      - Two tiers of mirrored pairs west of the keep-out with the window
-       unit's read logic in their channel, and a width budget for the band
-       (section 8.4).
+       unit's read logic in their channel, and a width budget for the band.
+       The luma macro stands in the lower tier, back to back with F3 and its
+       pins facing east, because in the upper tier its pins would face the
+       keep-out (section 8.4).
      - The floorplan check in ``.ci/run`` (orientations, halos, channels) and
        ``runs/first_placement.rst``.
    * - S1
@@ -201,8 +206,9 @@ The findings, with their severity, fix and covering run, are listed below.
      - ``rst_n`` cancels a START pending when it falls. The flow engine and
        the DMA writer must drop the aborted stripe before software writes
        START again (section 6.4, integration notes).
-     - ``+test=resets``: ``rst_n`` mid-stripe with a START queued, expecting
-       START_PENDING to fall and no stripe until START is written again.
+     - ``+test=resets`` and ``+test=start``: ``rst_n`` mid-stripe with a
+       START queued, expecting START_PENDING to fall and no stripe until
+       START is written again.
    * - S2
      - A 256 x 256 stripe with every vector occluded counts 65,536, so a
        wrapping 16-bit counter reads 0 for the worst stripe.
@@ -231,3 +237,32 @@ The findings, with their severity, fix and covering run, are listed below.
      - ``+test=resets``: each reset at its minimum length in each cycle of
        the START transfer between the clocks, from a random start state.
        Sign-off gate-level runs.
+
+
+2 Verification notes
+====================
+
+S1 and S4 are built into the RTL and covered by ``+test=start`` and
+``+test=resets``. S2 and S3 belong to ECO 2, which is not made yet. Their rules
+stand in section 10.2, and their tests will be written with the ECO 2 patch.
+
+Two mutants of the RTL survive the sign-off mutant check because their
+change cannot be seen at the ports. Both are listed below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason it cannot be seen
+   * - ``config_copy``: the ``~stripe_start`` term removed from the take
+       condition
+     - ``core_busy`` is 1 in every cycle in which ``stripe_start`` is 1,
+       since both are set by the same take. The ``~core_busy`` term of the
+       condition already blocks a take there, so the removed term is
+       redundant.
+   * - ``window_unit``: ``valid[9]`` held at 1 in the load enable of the
+       total register
+     - The extra loads occur between tokens, while the gated weights still
+       hold the last window. They write the total register with the value
+       that it already holds, so neither k nor any output changes.

@@ -50,8 +50,8 @@ one for one. The skew allowed between ``clk`` and ``aclk`` at the ports is
 
 The AXI4-Lite ports are timed against ``aclk`` at the block's boundary. The
 SoC's interconnect must drive and capture them on ``aclk`` or on the ``clk``
-edges that coincide with it. The clock ports are driven by
-(to be set from the trial synthesis).
+edges that coincide with it. The block's timing assumes that each clock port
+is driven by ``BUFx4_ASAP7_75t_L``, the last buffer of the SoC's clock tree.
 
 2.2 Test mode
 -------------
@@ -77,8 +77,11 @@ Reset          Minimum length        Condition
 ``aresetn``    4 ``aclk`` cycles     ``aclk`` running throughout
 =============  ====================  =========================================
 
-The delay from each reset port to its synchronizer is bounded by
-(to be set from the trial synthesis).
+The delay from each reset port to its synchronizer inside the block is
+bounded at 600 ps in both modes, counted without clock latency. No hold or
+removal check applies to the reset ports, so the top needs no timing of its
+own on them. The latencies of each reset at the ports are given in
+*Snare-OFR interface*, section 8.1.
 
 A reset of one domain alone leaves the other running. ``aresetn`` alone
 resets the register file and lets a running stripe finish. The AXI master
@@ -124,27 +127,49 @@ Ports                                         Clock  Budget
 ``s_axi_*`` inputs and outputs                aclk   820 ps either way
 ============================================  =====  ===========================
 
-The minimum delay of every port is 0 ps.
+The scan chain ports carry budgets in mission mode too, so that no
+exception is needed there. ``scan_in[0]`` to ``scan_in[14]`` and
+``scan_out[0]`` to ``scan_out[14]`` take the stream budgets on ``clk`` (365 ps
+in, 455 ps out), and ``scan_in[15]`` and ``scan_out[15]`` take 820 ps on
+``aclk``. The minimum delay of every port is 0 ps.
 
-The drivers and loads assumed at the ports are (to be set from the trial
-synthesis).
+In scan shift both clocks run at 10 ns, and every data and scan port has
+4 ns in and 4 ns out against its own clock.
+
+The drivers and loads that the block's timing assumes at the ports are given
+below.
+
+===========================  ===============================================
+Ports                        Driver or load
+===========================  ===============================================
+Every input but the clocks   Driven by ``BUFx2_ASAP7_75t_L``
+``clk``, ``aclk``            Driven by ``BUFx4_ASAP7_75t_L``
+Every output                 5 fF: one repeater input and about 20 um of
+                             wire
+===========================  ===============================================
+
+The top must therefore place a repeater within about 20 um of each output
+pin, and drive no input with a weaker cell.
 
 
 5 Power
 =======
 
-The block's supply pins lie on its top grid layer, over the whole block. The
-top's grid joins them there, and must not cross the keep-out with shapes on
-M1 to M5.
+The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um
+pitch, over the whole block. The top's grid joins them there, and must not
+cross the keep-out with shapes on M1 to M5.
 
 The block's sign-off holds the static drop inside the block, measured from its
 own supply pins, to 2% of the supply on each rail. The drop of the top's grid
-down to those pins adds to it, since the two drops lie in series. The SoC's
-allowance for its own grid at the block's pins is therefore its total
-allowance for the cells less the block's 2%. The block's drop, and the current
-that the top must deliver to each instance, are (to be set from the power
-analysis). For that analysis each ``fakeram_256x128`` is counted at 3 mW and
-each other macro at 1.5 mW, 19.5 mW for the nine macros.
+down to those pins adds to it, since the two drops lie in series, so the
+allowance for the cells is shared between the two levels. The block's grid is
+designed for an estimated drop of about 0.4% (*Snare-OFR specification*,
+section 9), which leaves the rest of a 2% total to the top's grid. The
+block's measured drop, which sets the top's share, and the current that the
+top must deliver to each instance, are (to be set from the IR-drop check of
+the sign-off run of ``signoff/snare_ofr.toml``). For that analysis each
+``fakeram_256x128`` is counted at 3 mW and each other macro at 1.5 mW,
+19.5 mW for the nine macros.
 
 
 6 Revisions

@@ -13,8 +13,6 @@ over a 32-bit AXI4-Lite slave on the south edge. This document gives what is
 seen at the ports and registers. The function behind them is specified in
 *Snare-OFR specification*, whose section numbers are cited below.
 
-Figures marked "to be set" are open and are filled in from the RTL.
-
 
 1 Ports
 =======
@@ -101,18 +99,25 @@ A beat is transferred on a rising edge of ``clk`` at which ``flow_valid`` and
 it high, with ``flow_data`` stable, until the transfer. A core reset is the
 only exception (section 8.2).
 
-``flow_ready`` is high at most every other cycle, because the block takes at
-most one token every two cycles. It is low in the following cases:
+``flow_ready`` comes from registers only and does not depend on
+``flow_valid``.
+Beats enter a two-entry input buffer, so ``flow_ready`` can stay high in
+consecutive cycles and a beat can be accepted on every edge while the buffer
+has room. The pipeline takes at most one beat every two cycles from the
+buffer, which bounds the long-run rate. ``flow_ready`` is low in the
+following cases:
 
-* while no stripe is running, and after the stripe's last beat until the next
-  stripe starts,
-* while the core reset is active,
-* in a cycle in which the block issues a padding token (specification,
-  section 5.2),
-* while the pipeline is stopped by output back-pressure (section 6.3).
+* while no stripe is running,
+* from the acceptance of the stripe's last beat until the next stripe starts,
+* while the input buffer is full, which happens when beats arrive faster
+  than the pipeline takes them, while the block issues padding tokens
+  (specification, section 5.2), and while output back-pressure stops the
+  pipeline (section 6.3),
+* while the core reset is active.
 
-Beats offered before a stripe starts wait, and are taken as the first beats
-of that stripe.
+A stripe's first beat can be accepted on the second ``clk`` edge after the
+core takes the start (section 6.4). Beats offered before that wait, and are
+taken as the first beats of the stripe.
 
 
 3 Refined output stream
@@ -161,11 +166,14 @@ low input rate is given in the specification, section 5.3.
 -------------------
 
 A write is accepted when both its address and its data are valid.
-``s_axi_awready`` and ``s_axi_wready`` are one registered signal. It rises
-for one cycle, the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` have
-both been seen high, provided no write response is waiting. The address and
-data are taken on that edge together. ``s_axi_bvalid`` rises in the next
-cycle and stays high until ``s_axi_bready``. At most one write is in flight.
+``s_axi_awready`` and ``s_axi_wready`` are one registered signal. At an
+``aclk`` edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both seen
+high, no write response is left waiting (``s_axi_bvalid`` high with
+``s_axi_bready`` low), and the ready is low, the ready rises for one cycle.
+The address and data are taken together on the next ``aclk`` edge.
+``s_axi_bvalid`` rises one ``aclk`` cycle after that acceptance and stays
+high until ``s_axi_bready``. At most one write is in flight, and a new write
+can be accepted at most every second ``aclk`` cycle.
 
 The master keeps each valid high until its ready, as AXI4 requires. A master
 that sends address and data in different cycles is served once both are
@@ -174,13 +182,17 @@ valid.
 4.2 Read transfers
 ------------------
 
-``s_axi_arready`` rises for one cycle, the cycle after ``s_axi_arvalid`` has
-been seen high, provided no read data is waiting. ``s_axi_rvalid`` rises in
-the next cycle with the data and stays high until ``s_axi_rready``. At most
-one read is in flight. Reads have no side effects.
+At an ``aclk`` edge at which ``s_axi_arvalid`` is seen high, no read data is
+left waiting (``s_axi_rvalid`` high with ``s_axi_rready`` low), and
+``s_axi_arready`` is low, ``s_axi_arready`` rises for one cycle. The address
+is taken on the next ``aclk`` edge. ``s_axi_rvalid`` rises one ``aclk`` cycle
+after that acceptance with the data, which stay stable until
+``s_axi_rready``. At most one read is in flight, and a new read can be
+accepted at most every second ``aclk`` cycle. Reads have no side effects.
 
-The read data are the register values as they stand in the cycle in which
-the read is accepted.
+The read data are the register values as they stand just before the edge
+that accepts the read, so a write accepted on the same edge is not seen.
+STATUS.BUSY is the core's state as sampled on the ``aclk`` edge before.
 
 4.3 Addresses and strobes
 -------------------------
@@ -373,9 +385,40 @@ taken, so no beat of the next stripe enters early.
 
 When the sink holds ``out_ready`` low while the source streams, the output
 register holds its vector, finished lanes keep their results, and the staging
-register waits for a free lane. The front pipeline then stops and
-``flow_ready`` falls. Beats already accepted are kept, and the stream resumes
-when ``out_ready`` rises. No beat or vector is lost or repeated.
+register waits for a free lane. The front pipeline then stops, the input
+buffer fills, and ``flow_ready`` falls once it holds two beats. Beats already
+accepted are kept, and the stream resumes when ``out_ready`` rises. No beat
+or vector is lost or repeated.
+
+6.4 Start and end timing
+------------------------
+
+The timing of a start and of a stripe end is given below. Edges are counted
+in ``clk`` cycles. Edge a is the ``aclk`` edge that accepts the START write,
+with the core idle and out of reset, and edge m is the ``clk`` edge that
+accepts the stripe's last vector.
+
+==============================================================  =================
+Event                                                           Edge
+==============================================================  =================
+START write accepted, START_PENDING set                         a
+Core takes the start: configuration copied, BUSY set in the     a + 1
+core
+``stripe_start`` (internal) high                                Cycle after a + 1
+START_PENDING cleared, BUSY sampled as 1, DONE cleared          a + 2
+First beat of the stripe can be accepted                        a + 3
+First read that returns START_PENDING 0 and BUSY 1              Accepted at a + 4
+Last vector accepted, BUSY falls in the core                    m
+A START that was pending is taken                               m + 1
+DONE set and BUSY sampled as 0, with no START pending           First ``aclk``
+                                                                edge after m
+First read that returns DONE 1 and BUSY 0, with no START        Second ``aclk``
+pending                                                         edge after m
+==============================================================  =================
+
+After a take at m + 1, START_PENDING is cleared and BUSY is sampled as 1 on
+the first ``aclk`` edge after m + 1, and the first beat of the new stripe can
+be accepted at m + 3.
 
 
 7 Requests that meet
@@ -385,7 +428,7 @@ when ``out_ready`` rises. No beat or vector is lost or repeated.
 ------------------
 
 The outcome of each case in which a start meets another request is given
-below. Latencies marked "to be set" are counted in ``aclk`` cycles.
+below. Edges are counted as in section 6.4.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +437,10 @@ below. Latencies marked "to be set" are counted in ``aclk`` cycles.
    * - Case
      - Outcome
    * - START while no stripe runs and the core is out of reset
-     - Taken. BUSY rises and START_PENDING falls within (to be set from the
-       RTL) cycles of the write response.
+     - Taken on the next ``clk`` edge. START_PENDING falls and BUSY rises on
+       the next ``aclk`` edge, so a read accepted on the second ``aclk`` edge
+       after the write, or later, shows them. Every read issued after the
+       write response does (section 6.4).
    * - START while a stripe runs, including its padding rows
      - Stays pending. Taken once the stripe's last vector has been accepted.
        The running stripe is not affected.
@@ -403,21 +448,28 @@ below. Latencies marked "to be set" are counted in ``aclk`` cycles.
      - Stays pending and is taken, as for a running stripe.
    * - START while START_PENDING reads 1
      - Merges with the pending start. One stripe is run.
-   * - START accepted in the cycles between the core's take and
-       START_PENDING falling (to be set from the RTL)
-     - Merges with the start being taken, so that one stripe runs. On the
-       edge on which START_PENDING falls it stays pending instead and starts
-       another stripe. Software cannot tell these cycles apart, so the
-       outcome is free within this window.
+   * - START accepted on the edge of the core's take
+     - Merges with the start being taken, and one stripe runs. The take's
+       edge is an ``aclk`` edge only when a pending START is taken at m + 1.
+   * - START accepted on the ``aclk`` edge on which START_PENDING falls, by a
+       take or by a core-reset cancel
+     - Stays pending, because it is the later request. After a take it starts
+       another stripe. After a cancel it is taken once the core reset ends.
+   * - START written close to the take of a pending START
+     - Merged or queued, by the two rows above. Software cannot tell these
+       edges apart, so the outcome is free.
    * - A stripe ends with a start pending
      - DONE is set and then cleared by the take. Whether DONE reads 1 in
        between is free. When the end and the take are seen on the same edge,
        the take wins and DONE stays 0.
-   * - START while ``rst_n`` is low, from 4 cycles after it fell
-     - Stays pending. Taken after the core reset ends.
-   * - START while ``rst_n`` is low, in its first 4 cycles
-     - Either cancelled or kept and taken after the reset. The order is free.
-       Software that needs the stripe writes START again after the reset.
+   * - START accepted at or after the 4th ``aclk`` edge after ``rst_n``
+       falls, while ``rst_n`` is low
+     - Stays pending through the reset. Taken on the 7th ``clk`` edge after
+       ``rst_n`` rises (section 8.1).
+   * - START accepted on the 1st to 3rd ``aclk`` edge after ``rst_n`` falls
+     - Either cancelled, or kept and taken after the reset. The order is
+       free. Software that needs the stripe writes START again after the
+       reset.
    * - START pending when ``rst_n`` falls
      - Cancelled. START_PENDING falls.
    * - START while ``aresetn`` is active
@@ -439,9 +491,12 @@ file is given below.
        stripe
      - Changes the register file only. The running stripe keeps its copy. The
        next take copies the new value.
-   * - Configuration write accepted in the same cycle as the take
-     - Copied or not. The order is free. A write accepted after START_PENDING
-       has fallen is used by the stripe after.
+   * - Configuration write accepted on the edge of the take
+     - Not copied, because the take copies the register values from before
+       its edge. That edge is an ``aclk`` edge only for the take of a pending
+       START, so a write accepted while a queued START_PENDING reads 1 may be
+       copied or not, and the order is free. A write accepted after
+       START_PENDING has fallen is used by the stripe after.
    * - Read and write of the same register accepted in the same cycle
      - The read returns the value from before the write.
    * - Read and write of different registers in the same cycle
@@ -491,8 +546,8 @@ The outcome of each case in which the streams meet is given below.
    * - Case
      - Outcome
    * - Output back-pressure while the input streams
-     - The pipeline stops and ``flow_ready`` falls (section 6.3). Nothing is
-       lost.
+     - The pipeline stops, and ``flow_ready`` falls once the input buffer is
+       full (section 6.3). Nothing is lost.
    * - Beats offered while no stripe runs
      - Not accepted. They wait for the next stripe.
    * - Beats offered after the stripe's last beat
@@ -507,24 +562,32 @@ The outcome of each case in which the streams meet is given below.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``aresetn`` for
 at least 4 ``aclk`` cycles, with both clocks running. The latencies seen at
-the ports are given below.
+the ports are given below. Edges are counted in the reset's own clock from
+the change at the pin, and the first edge after the change is edge 1.
 
-=========================================================  =====================
-Latency                                                    Value
-=========================================================  =====================
-``rst_n`` falling to ``flow_ready`` and ``out_valid`` low  (to be set from the
-                                                           RTL) ``clk`` cycles
-``rst_n`` rising to the first possible take                (to be set from the
-                                                           RTL) ``clk`` cycles
-``aresetn`` falling to every ready and valid low           (to be set from the
-                                                           RTL) ``aclk`` cycles
-``aresetn`` rising to the first accepted transfer          (to be set from the
-                                                           RTL) ``aclk`` cycles
-=========================================================  =====================
+=====================================================  ========================
+Event                                                  Edge
+=====================================================  ========================
+``aresetn`` falls: AXI reset copies assert             3rd ``aclk`` edge
+Every ready, ``s_axi_bvalid`` and ``s_axi_rvalid``     From the 4th ``aclk``
+low, so no transfer is made                            edge on
+``aresetn`` rises: AXI reset copies release            5th ``aclk`` edge
+``s_axi_awready`` and ``s_axi_arready`` high for a     After the 6th ``aclk``
+transfer held from the release                         edge
+That transfer accepted                                 7th ``aclk`` edge
+``rst_n`` falls: core reset copies assert              4th ``clk`` edge
+``flow_ready`` and ``out_valid`` low, so no beat or    From the 5th ``clk``
+vector is transferred                                  edge on
+``rst_n`` rises: core reset copies release             6th ``clk`` edge
+A pending START taken                                  7th ``clk`` edge
+``flow_ready`` high, first beat of that stripe         9th ``clk`` edge
+accepted
+=====================================================  ========================
 
-A master may hold a valid high across the release of ``aresetn``. The
-transfer is then accepted once the slave is out of reset, within the latency
-above.
+These latencies were measured on the RTL, and the testbench's reset watch
+checks the port figures in every run that applies a reset. A master may hold a
+valid high across the release of ``aresetn``, and the transfer is then
+accepted on the 7th ``aclk`` edge.
 
 8.2 Outcomes
 ------------
@@ -554,8 +617,9 @@ The outcome of each reset, alone and together, is given below.
        not recorded.
    * - Both
      - Both outcomes apply. The resets may be released in either order. A
-       START written after ``aresetn`` is released while ``rst_n`` is still
-       low stays pending and is taken after the core reset.
+       START accepted after ``aresetn`` is released while ``rst_n`` is still
+       low, and at or after the 4th ``aclk`` edge after ``rst_n`` fell, stays
+       pending and is taken after the core reset.
 
 Because beats carry no start-of-stripe mark, the flow engine and the DMA
 writer must drop the rest of an aborted stripe before software writes START

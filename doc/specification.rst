@@ -37,8 +37,11 @@ Modes                          ``func``, ``shift``
 Sizing parameter               ``LANES``, 4 to 6
 =============================  ==============================================
 
-``LANES`` is 5 in the RTL until the trial synthesis sets it. The value for
-delivery is (to be set from the trial synthesis).
+``LANES`` is 5 for delivery. Four lanes come nearest the requirement's
+estimate of 48,000 placed cells, but leave under 4% of throughput margin, and
+a 32-row stripe then averages about 8.35 cycles a vector. Five lanes keep the
+margin (section 5.1). The counts are in section 8.1, and the choice is
+recorded in ``runs/trial_synthesis.rst``.
 
 1.2 Data flow
 -------------
@@ -191,9 +194,11 @@ decides one result bit every two cycles, MSB first:
    are dropped.
 4. Invert the sign bit of the 16 decided bits.
 
-The first cycle of a decision registers the gated vote sum S0. The second
-compares it with kr, updates the candidate mask and kr, and registers the
-bit.
+The first cycle of a decision forms the gated vote sum S0 in carry-save form
+and registers a partial result. The second finishes the compare with kr,
+updates the candidate mask and kr, and registers the bit. The split of the
+arithmetic between the two cycles is fixed by the RTL and is not visible at
+the ports.
 
 2.8 Output flags
 ----------------
@@ -223,8 +228,13 @@ that it did not write itself, and so sees no parity error.
 The front pipeline, from ``flow_input`` to the staging register, carries
 tokens. A token is a beat, or a padding token that ``flow_input`` issues
 without waiting for input (section 5.2). Stage En is the register loaded at
-clock edge E0 + n, where E0 is the edge at which the token is accepted or
-issued.
+clock edge E0 + n, where E0 is the edge at which the token is issued.
+
+Beats are accepted into a two-entry input buffer. ``flow_ready`` comes from
+registers only, and it falls only when the buffer is full, when no stripe
+runs, after the stripe's last beat has been accepted, and in reset. A beat
+issues from the buffer at the next free slot. With the buffer otherwise
+empty and no stall, that is 1 or 2 cycles after its acceptance.
 
 The whole front pipeline moves under one enable, ``advance``. It is false
 only when the staging register is full and cannot be loaded into a lane in
@@ -255,14 +265,17 @@ E1 to E7   ``line_buffer``      Backward word assembly and write
 E6         ``window_unit``      Forward and luma reads of column x
 E8         ``occlusion_check``  Check flag of the token (``chk_flag``)
 E9         ``window_unit``      Window column with the parity of its stored
-                                taps, window register, forward and luma
+                                taps, window register, table lookups of the
+                                completed window's luma differences and its
+                                zero-weight conditions, forward and luma
                                 writes of row y
-E10        ``window_unit``      Table lookups of the window's luma
-                                differences
-E11        ``window_unit``      Gated weights, T, k, staging register
+E10        ``window_unit``      Gated weights summed in carry-save form
+E11        ``window_unit``      Gated weights, k, staging register
 =========  ===================  ================================================
 
-The depth from the flow port to the window column is fixed at D = 9 cycles.
+The depth from the issue edge E0 to the window column is fixed at D = 9
+cycles. With the issue 1 or 2 cycles after acceptance, a beat's column is in
+the window column 10 or 11 cycles after the beat is accepted.
 The staging register holds 961 bits: tap i at bits [38i + 37 : 38i] as
 {u, v, w}, k at [959:950] and the center flag at [960].
 
@@ -278,7 +291,7 @@ The specified bound is the one of section 5.3.
 Edge               Event
 =================  =============================================================
 L                  Window, mask (all taps) and kr = k in the lane
-L + 1              Vote sums of bit 15 registered in both engines
+L + 1              First cycle of bit 15 registered in both engines
 L + 2              Bit 15 decided, mask and kr updated
 L + 2j + 2         Bit 15 - j decided (j = 0 to 15)
 L + 32             Bit 0 decided, result complete
@@ -295,8 +308,9 @@ results strictly in load order.
 
 When ``out_ready`` is low, the output register holds its vector, finished
 lanes keep their results, and the staging register waits for a free lane.
-``advance`` then falls, the front pipeline stops, and ``flow_ready`` falls.
-No token, window or result is dropped.
+``advance`` then falls and the front pipeline stops. The input buffer fills,
+and ``flow_ready`` falls once it holds two beats. No beat, token, window or
+result is dropped.
 
 
 4 Memories
@@ -401,7 +415,8 @@ stripe's average rate is lower than the steady-state rate. The figure is
 therefore measured in steady state, from the first to the last output vector
 of a 256-wide stripe with the source always valid and the sink always ready.
 The testbench's sustained workload run prints it as
-``FIGURE cycles_per_vector N``.
+``FIGURE cycles_per_vector N``. With ``LANES`` = 5 it gives 6.40 cycles a
+vector (``+test=workload``, ``runs/trial_synthesis.rst``).
 
 5.2 Padding
 -----------
@@ -416,8 +431,9 @@ slots, one every two cycles, subject to ``advance``.
   each of W + 2 tokens (x = 0 to W + 1).
 
 Without a stall, the padding columns x = W and x = W + 1 are issued 2 and 4
-cycles after the row's last beat. Padding taps lie outside the stripe and
-carry weight zero.
+cycles after the issue of the row's last beat, so at most 4 and 6 cycles
+after its acceptance. Padding taps lie outside the stripe and carry weight
+zero.
 
 A window is formed for every token with 2 <= x <= W + 1 and 2 <= y <= H + 1.
 Its center is (xc, yc) = (x - 2, y - 2).
@@ -432,18 +448,25 @@ ready. The design schedule reaches it at Ew + 36 (two weight stages, one
 load, 32 decision cycles and one output register), which leaves two cycles
 of margin.
 
-With the fixed depth D = 9, the port latencies below follow. They hold at an
-input rate low enough that a lane is free for every window, for example one
-beat every 40 cycles, with the sink always ready.
+The port latencies below follow from the issue 1 or 2 cycles after
+acceptance, the fixed depth D = 9, the padding schedule of section 5.2 and
+the 38-cycle bound. They hold at an input rate low enough that a lane is
+free for every window, for example one beat every 40 cycles, with no stall
+and the sink always ready.
 
-===================================  ===================================  =========
-Vector                               Counted from                         Bound
-===================================  ===================================  =========
-Interior, xc <= W - 3, yc <= H - 3   Acceptance of beat (xc + 2, yc + 9)  47 cycles
-Right edge, xc = W - 2, yc <= H - 3  Issue of padding column x = W        47 cycles
-Right edge, xc = W - 1, yc <= H - 3  Issue of padding column x = W + 1    47 cycles
-Bottom rows, yc >= H - 2             See below                            See below
-===================================  ===================================  =========
+===================================  =====================================  =========
+Vector                               Counted from                           Bound
+===================================  =====================================  =========
+Interior, xc <= W - 3, yc <= H - 3   Acceptance of beat (xc + 2, yc + 9)    49 cycles
+Right edge, xc = W - 2, yc <= H - 3  Acceptance of beat (W - 1, yc + 9),    51 cycles
+                                     the row's last beat
+Right edge, xc = W - 1, yc <= H - 3  Acceptance of beat (W - 1, yc + 9),    53 cycles
+                                     the row's last beat
+Bottom rows, yc >= H - 2             See below                              See below
+===================================  =====================================  =========
+
+The two right-edge vectors are completed by the first and the second padding
+column of the row.
 
 The two padding rows issue a window every two cycles, faster than the lanes
 take them, so the front pipeline stalls and their vectors leave at the lane
@@ -470,8 +493,8 @@ cycles, because only every other ``clk`` edge is an ``aclk`` edge.
 
 The macros are clocked by the ungated core clock. Their clock pins join the
 register tree after it is built, and both trees are balanced against each
-other, since the core reads the register file and AXI reads core status. The
-clock enters near the middle of the south edge.
+other (section 7.6), since the core reads the register file and AXI reads
+core status. The clock enters near the middle of the south edge.
 
 6.2 Reset structure
 -------------------
@@ -513,18 +536,19 @@ edge to be seen and cancels a pending START there. Eight ``clk`` cycles are
 four ``aclk`` cycles, so both domains see the core reset for at least that
 long.
 
-The delay from a reset's assertion to its ports going idle, and from its
-release to the first accepted transfer, is (to be set from the RTL). With
-both resets low, both apply, and they may be released in either order.
+The delays from a reset's assertion to its ports going idle, and from its
+release to the first accepted transfer, are given in *Snare-OFR interface*,
+section 8.1. With both resets low, both apply, and they may be released in
+either order.
 
 6.4 Reset of one domain alone
 -----------------------------
 
 ``rst_n`` alone aborts the running stripe, empties every pipeline and lane,
 and drops BUSY. The AXI registers keep their values, except that a START
-pending when ``rst_n`` fell is cancelled. A START written while ``rst_n`` is
-held low, from four ``aclk`` cycles after it fell, stays pending and is taken
-after the reset ends. A core reset alone never sets DONE or PARITY_ERROR. The
+pending when ``rst_n`` fell is cancelled. A START accepted at or after the
+4th ``aclk`` edge after ``rst_n`` falls stays pending through the reset and is
+taken after it ends. A core reset alone never sets DONE or PARITY_ERROR. The
 beats and vectors of the aborted stripe that are still outside the block are
 dropped by the flow engine and the DMA writer before software writes START
 again, because beats carry no start-of-stripe mark.
@@ -556,7 +580,7 @@ The flops are stitched by location into 16 chains, none mixing clock domains.
 Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``aclk``
 domain. No chain ends on a synchronizer's first stage. The chain ports are
 declared in the RTL with ``scan_out`` tied low, and the chains are stitched in
-the flow. The chain lengths are (to be set from the trial synthesis).
+the flow. The chain lengths are (to be set from the first placement).
 
 6.7 Clock gating
 ----------------
@@ -610,10 +634,15 @@ Ports                                      Clock   Delay   Left inside
 ``out_data`` (out)                                         register
 ``s_axi_*`` inputs                         aclk    820 ps  971 ps
 ``s_axi_*`` outputs                        aclk    820 ps  971 ps
+``scan_in[0]`` to ``scan_in[14]``          clk     365 ps  517 ps
+``scan_out[0]`` to ``scan_out[14]``        clk     455 ps  427 ps
+``scan_in[15]``, ``scan_out[15]``          aclk    820 ps  971 ps
 =========================================  ======  ======  =====================
 
-Every minimum delay is 0 ps. "Left inside" is the period less the delay and
-the setup uncertainty, before derates.
+The chain ports carry the budgets of the streams or of the AXI port in their
+own domain, so they need no exception in this mode. Every minimum delay is
+0 ps. "Left inside" is the period less the delay and the setup uncertainty,
+before derates.
 
 7.3 Paths between the clocks
 ----------------------------
@@ -623,9 +652,9 @@ A path from ``clk`` to ``aclk`` can start on a ``clk`` edge that is not an
 edge. Both are therefore timed in one ``clk`` period (909 ps) for setup and on
 the common edge for hold. No multicycle path is taken between the clocks.
 
-The reset inputs are asynchronous. Their delay to the synchronizers is
-bounded, and no removal check applies to them. The bound is
-(to be set from the trial synthesis).
+The reset inputs are asynchronous. In both modes their delay to the
+synchronizers is bounded at 600 ps, counted without clock latency, and no
+hold or removal check applies to them.
 
 7.4 Drivers and loads
 ---------------------
@@ -635,59 +664,107 @@ The driving cells and loads at the ports are given below.
 ===========================  ===============================================
 Ports                        Driver or load
 ===========================  ===============================================
-Data and control inputs      (to be set from the trial synthesis)
-``clk``, ``aclk``            (to be set from the trial synthesis)
-Every output                 (to be set from the trial synthesis)
+Every input but the clocks   Driven by ``BUFx2_ASAP7_75t_L``
+``clk``, ``aclk``            Driven by ``BUFx4_ASAP7_75t_L``, the last buffer
+                             of the SoC clock tree
+Every output                 5 fF: one repeater input (about 1 fF) and about
+                             20 um of M4 or M5 wire
 ===========================  ===============================================
+
+The output load assumes that the top places a repeater within 20 um of each
+output pin.
 
 7.5 Port budgets in shift
 -------------------------
 
-In ``shift`` every port is timed against its own clock at 10 ns. The budgets
-are given below.
+In ``shift`` both clock ports carry a 10 ns clock, each declared on its own
+port, and ``scan_en`` is 1. Every port is timed against its own clock. The
+budgets are given below, and every minimum delay is 0 ps.
 
-===========================================  ===========================
-Ports                                        Input and output delay
-===========================================  ===========================
-``scan_in``, ``scan_out`` (chains 0 to 14)   (to be set from the trial
-                                             synthesis)
-``scan_in[15]``, ``scan_out[15]``            (to be set from the trial
-                                             synthesis)
-Flow, output and AXI ports                   (to be set from the trial
-                                             synthesis)
-===========================================  ===========================
+===========================================  =====  ========  ========
+Ports                                        Clock  Input     Output
+===========================================  =====  ========  ========
+``scan_in``, ``scan_out`` (chains 0 to 14)   clk    4 ns      4 ns
+``scan_in[15]``, ``scan_out[15]``            aclk   4 ns      4 ns
+Flow and output stream ports                 clk    4 ns      4 ns
+AXI ports                                    aclk   4 ns      4 ns
+===========================================  =====  ========  ========
+
+The tester thus has 4 ns each way of the 10 ns shift cycle.
+
+7.6 Clock trees
+---------------
+
+The clock-tree targets are given below. The project's clock-tree check
+(``signoff/checks/clock_tree.tcl``, target ``clock-tree`` of
+``signoff/checks/checks.mk``) measures them on the routed design at the slow
+and fast corners in both modes. The measured figures are (to be set from the
+first routed run).
+
+================================================  ============================
+Item                                              Target
+================================================  ============================
+Insertion delay of each tree, latest sink         At most 455 ps
+Mean arrivals of the ``clk`` and ``aclk`` trees   At most 30 ps apart
+Clock-path slew                                   Not limited, not measured
+================================================  ============================
+
+The insertion delay is held to half the core period, so that the 5% derates
+cost less than 5% of the period on a path whose branches part at the root.
+The mean arrivals are held together because paths between the domains are
+timed in one ``clk`` period (section 7.3). The constraints set no slew limit
+on clock paths, so the check does not measure clock-path slew.
 
 
 8 Floorplan
 ===========
 
-The floorplan is derived from the plan's cell estimates and the macro sizes.
-Every figure in this section is recomputed once the trial synthesis has set
-LANES and measured the cells.
+The floorplan is computed by ``flow/scripts/floorplan.tcl`` from the
+synthesized netlist and the macro sizes. The plan's first figures, taken from
+its cell estimates, are kept where they explain a choice. The placed figures
+come from ``make place`` with ``LANES`` = 5 and are recorded in
+``runs/first_placement.rst``.
 
 8.1 Area
 --------
 
-The cell estimates for 5 lanes, before scan, repair and clock buffers, are
-given below.
+The plan's cell estimates for 5 lanes, before scan, repair and clock buffers,
+are given below. The first outline was drawn from them.
 
-===============================================  ======  =======  ======  =============
-Unit                                             Flops   Logic    Total   Measured
-===============================================  ======  =======  ======  =============
-Median lanes, 5 x (961 window + 104 engine)      5,350   15,200   20,550  (to be set)
-Window unit (column, lookups, staging)           2,250   5,400    7,650   (to be set)
-Occlusion check (squarers, products, gather)     750     4,250    5,000   (to be set)
-Line buffer, input, output                       550     1,250    1,800   (to be set)
-Registers, configuration copy, AXI               550     1,050    1,600   (to be set)
-Total at synthesis                               9,450   27,150   36,600  (to be set)
-===============================================  ======  =======  ======  =============
+===============================================  ======  =======  ======
+Unit                                             Flops   Logic    Total
+===============================================  ======  =======  ======
+Median lanes, 5 x (961 window + 104 engine)      5,350   15,200   20,550
+Window unit (column, lookups, staging)           2,250   5,400    7,650
+Occlusion check (squarers, products, gather)     750     4,250    5,000
+Line buffer, input, output                       550     1,250    1,800
+Registers, configuration copy, AXI               550     1,050    1,600
+Total at synthesis                               9,450   27,150   36,600
+===============================================  ======  =======  ======
 
-The measured column is (to be set from the trial synthesis). Repair, hold and
-clock buffers add about 20% after placement, which gives about 44,000 placed
-cells with 5 lanes and 48,500 with 6. LANES is the value whose synthesized
-count plus the growth seen in a trial placement comes nearest to 48,000
-placed cells (taps and fill excluded), with 4 lanes only if throughput keeps
-its margin.
+On these estimates, repair, hold and clock buffers add about 20% after
+placement, which gives about 44,000 placed cells with 5 lanes and 48,500 with
+6. LANES is the value whose synthesized count plus the growth seen in a trial
+placement comes nearest to 48,000 placed cells (taps and fill excluded), with
+4 lanes only if throughput keeps its margin.
+
+The first synthesis (``make synth``) measured the totals below, which
+``runs/trial_synthesis.rst`` records. Synthesis flattens every module except
+the ``vote_sum`` copies, so no count by unit is available. The cell area
+excludes the macros and is taken before scan replacement.
+
+=====  ======  ======  ===============
+LANES  Cells   Flops   Cell area (um2)
+=====  ======  ======  ===============
+4      45,256  8,866   6,455
+5      49,749  10,008  7,159
+6      54,396  11,149  7,874
+=====  ======  ======  ===============
+
+The count for 5 lanes is about 36% above the plan's estimate, and placement
+adds 15% to it (section 8.7). Four lanes come nearest to 48,000 placed cells
+but lack the throughput margin (section 1.1), so ``LANES`` is 5, and the
+placed count is about 19% above the requirement's estimate.
 
 The macro area is given below.
 
@@ -704,8 +781,8 @@ Total                                 9      7,469.3
 -----------
 
 Utilization is the standard-cell and macro area over the core area less the
-keep-out, at the start of placement. The outline follows from the plan's
-figures:
+keep-out, at the start of placement. The plan derived its first outline from
+its estimates as follows:
 
 * standard cells with scan flops: about 6,200 um2 (36,600 cells),
 * macros: 7,469 um2,
@@ -713,126 +790,186 @@ figures:
 * core area, with the keep-out at 8%: 29,716 / 0.92 = 32,300 um2,
 * 3:2 outline, long east-west: sqrt(32,300 x 1.5) = 220.1 um by 146.7 um.
 
-The first core outline is therefore 220 x 147 um for 5 lanes. It is
-(to be set from the trial synthesis) for the chosen LANES, by the same steps.
+The floorplan script repeats these steps on the synthesized netlist. It
+counts each flop at the area of its scan twin, leaves room for the tap cells
+at the target density, keeps a core margin of 1.08 um on each side, takes the
+keep-out as 8% of the die outline, and rounds the core up to whole rows and
+sites. For ``LANES`` = 5 it gives the outline below.
+
+=====================================  ====================================
+Item                                   Value
+=====================================  ====================================
+Standard cells, with scan flops        7,975 um2
+Macros                                 7,469 um2
+Die                                    237.330 x 158.220 um (3:2)
+Core                                   235.170 x 156.060 um
+Core less keep-out                     33,817 um2
+Utilization at the start of placement  45.67%
+=====================================  ====================================
 
 8.3 Keep-out
 ------------
 
-The top's process and thermal monitor takes the north-east corner, 62 x 42 um
-(2,604 um2, 8.1% of the outline). It is a hard placement blockage and a
-routing blockage on M1 to M5. Signals use M1 to M7, so M6 and M7 may cross
-it. The power grid keeps its M1 to M5 shapes out of it.
+The top's process and thermal monitor takes the north-east corner. The
+keep-out is 69.552 x 43.200 um, from (167.778, 115.020) to the die's north and
+east edges, which is 3,005 um2 and 8.0% of the outline. Its south edge is the
+floor of the upper forward tier (section 8.4).
+
+The keep-out is a hard placement blockage, and the rows end at its west edge.
+It is also a routing blockage on M1 to M5. Signals use M1 to M7, so M6 and M7
+may cross it. The power grid keeps its M1 to M5 shapes out of it.
 
 8.4 Macro band
 --------------
 
 Every fakeram signal pin lies on M4 along one 42 or 84 um edge, so a macro's
-pins face only east or west. The macros fill a north band 84 um high
-(y = 63 to 147 um) west of the keep-out:
+pins face only east or west. The macros fill a north band, the top 84 um of
+the core, and are placed as follows:
 
-* the backward array in the north-west, as two mirrored pairs (MY then R0),
-  each pair's pins facing one shared channel,
-* the forward macros in two tiers of mirrored pairs, 42 um each, west of the
-  keep-out, with the window unit's read and column logic in and under their
+* the backward array in the north-west, from the west edge of the core, as
+  two mirrored pairs (MY then R0), each pair's pins facing one shared
   channel,
-* the luma macro beside the upper forward pair.
+* the forward macros west of the keep-out, in two tiers of 42 um: F0 (MY)
+  and F1 (R0) in the upper tier, with F1 against the keep-out, and F2 (MY)
+  and F3 (R0) below them, their pins facing one shared channel, with the
+  window unit's read and column logic in and under that channel,
+* the luma macro (MY) in the lower tier, back to back with F3 and below the
+  keep-out, its pins facing east.
 
-Macros keep R0, MY, MX or R180 only, lie on the placement grid with halos,
-and have soft blockages in their channel mouths. The 128-bit reads converge
-on the checker below the backward array without crossing a macro.
+The plan's sketch put the luma macro beside the upper pair. There its pins
+would face the keep-out, where M1 to M5 are blocked, so it stands in the lower
+tier, where its pins face the logic east of it.
+
+Macros keep R0, MY, MX or R180 only and lie on the placement grid. The macro
+halo is 1.08 um (four rows). Soft blockages cover each channel and reach
+5.4 um below it into the channel mouth. They keep global placement out,
+because the macro nets need that area for routing, while repair buffers may
+still be placed there. The 128-bit reads converge on the checker below the
+backward array without crossing a macro.
 
 A channel's width follows from the nets that leave its mouth on the vertical
 layers. The net counts assume a shared write-data bus and separate addresses
-in each pair, and are given below.
+in each pair. They are given below with the width that the plan derived and
+the width in the placed floorplan.
 
-==================  ===============================================  ====  ======
-Channel             Nets at the mouth                                Nets  Width
-==================  ===============================================  ====  ======
-Backward pair (x2)  2 x 128 read, 128 write, 2 x 8 address,          406   9 um
+==================  ============================================  ====  =======  =========
+Channel             Nets at the mouth                             Nets  Planned  Placed
+==================  ============================================  ====  =======  =========
+Backward pair (x2)  2 x 128 read, 128 write, 2 x 8 address,       406   9 um     16.22 um
                     2 x (we, ce, clk)
-Forward pairs       2 x (2 x 34 read, 34 write, 2 x 8 address,       248   5.5 um
+Forward pairs       2 x (2 x 34 read, 34 write, 2 x 8 address,    248   5.5 um   16.2 um
                     2 x (we, ce, clk))
-Luma                32 read, 32 write, 8 address, 3 control          75    1.7 um
-==================  ===============================================  ====  ======
+Luma                32 read, 32 write, 8 address, 3 control       75    1.7 um   None
+==================  ============================================  ====  =======  =========
 
 M3, M5 and M7 offer 27.8, 20.8 and 15.6 vertical tracks per micron, 64.2 in
-all, so 406 nets fill 6.3 um of tracks. The 9 um backward channel leaves about
-a third of them to the power straps and to the nets' turn from the M4 pins.
-The forward and luma widths use the same 45 nets per micron. The forward
-figure assumes that the upper tier's nets leave through the lower tier's
-channel. The widths are checked against the congestion map of the first
-placement, and the final ones are (to be set from the first placement).
+all, so 406 nets fill 6.3 um of tracks. The planned 9 um backward channel
+left about a third of them to the power straps and to the nets' turn from
+the M4 pins, and the forward and luma widths used the same 45 nets per
+micron. The forward figure assumes that the upper tier's nets leave through
+the lower tier's channel. The floorplan script sets every channel at 16.2 um,
+and the backward channels measure 16.22 um after the macros are snapped to
+the site grid. The luma macro needs no channel, since its pins face the open
+logic area east of it.
 
-The width of the band west of the keep-out is 220 - 62 = 158 um. Its budget is
-given below.
+The core west of the keep-out is 166.7 um wide. Its budget in the placed
+floorplan is given below.
 
 ======================================  ==========
 Item                                    Width (um)
 ======================================  ==========
 Backward macros, 4 x 16.72              66.9
-Backward channels, 2 x 9                18.0
+Backward channels, 2 x 16.22            32.4
 Forward macros, one tier, 2 x 8.93      17.9
-Forward channel                         5.5
-Luma macro                              8.4
-Luma channel                            1.7
-Total                                   118.4
-Left for halos and gaps                 39.6
+Forward channel                         16.2
+Total                                   133.4
+Left for halos and the gap              33.3
 ======================================  ==========
 
-The macro halos are taken from the 39.6 um left, and their values are
-(to be set from the first placement).
+The gap lies between the backward array and the forward group.
 
 8.5 Logic regions
 -----------------
 
-The logic lies in the south band (y = 0 to 63 um) and in the area under the
-keep-out (x = 158 to 220 um, y = 63 to 105 um). The input and line-buffer
-logic, the checker, the AXI registers and the configuration copy are in the
-west, under the backward array. The window unit lies under the forward and
-luma macros, and the lanes fill the east.
+The logic lies in the core below the macro band and in the area below the
+keep-out east of the luma macro. The input and line-buffer logic, the
+checker, the AXI registers and the configuration copy are in the west, under
+the backward array. The window unit lies under the forward and luma macros,
+and the lanes fill the east.
 
 The lane region must hold the lane cells at no more than 46% density at the
-start of placement. With about 708 um2 of cells a lane, it needs the area
-given below.
+start of placement. With the plan's estimate of about 708 um2 of cells a
+lane, it needs the area given below.
 
-=====  ================  ============  ============================
-LANES  Lane cells (um2)  Region (um2)  West extension beyond x = 158
-=====  ================  ============  ============================
-4      2,832             6,157         None
-5      3,542             7,700         19 um
-6      4,232             9,200         43 um
-=====  ================  ============  ============================
+=====  ================  ============
+LANES  Lane cells (um2)  Region (um2)
+=====  ================  ============
+4      2,832             6,157
+5      3,542             7,700
+6      4,232             9,200
+=====  ================  ============
 
-The area under the keep-out and east of x = 158 um gives 62 x 105 = 6,510 um2
-from the south edge to the keep-out. The rest of the region extends west along
-the south band, 63 um high, up to the window unit. The lane cell area is
-(to be set from the trial synthesis).
+The floorplan script sizes the region from the synthesized lane cells,
+counted with scan flops, at 46% with the tap share. The region takes the area
+east of the luma macro, from the south edge of the core to a halo below the
+keep-out, and where that is not enough it extends west below the lower forward
+tier. The lane cell area is (to be set from the trial synthesis).
 
-Each lane is a north-south column of the region. The staging register runs
-along the west side of the lane group, so each of its 961 load bits crosses
-every lane column on one horizontal track. Over a west side of 105 um that is
-9.2 tracks per micron, and over 63 um it is 15.3. M2, M4 and M6 offer 25.9,
-20.8 and 15.6 horizontal tracks per micron. The densities and congestion of
-the placed lane region are (to be set from the first placement).
+Each lane is an inclusive placement region, a north-south column of equal
+area. The staging register runs along the west side of the lane group, so each
+of its 961 load bits crosses every lane column on one horizontal track. On the
+plan's first outline the west side was 105 um high, which gives 9.2 tracks per
+micron, or 15.3 over 63 um. M2, M4 and M6 offer 25.9, 20.8 and 15.6 horizontal
+tracks per micron. The densities and congestion of the placed lane region are
+(to be set from the first placement).
 
 8.6 Pins
 --------
 
-The pin sides follow the data flow and are given below.
+The pin sides follow the data flow and are given below. No pin is on the
+north edge. Pins on the east and west edges are on M4 and pins on the south
+edge on M5.
 
 =======================================  =====  ====  ==============================
 Ports                                    Edge   Pins  Span
 =======================================  =====  ====  ==============================
-``flow_valid``, ``flow_ready``,          West   74    South of the backward array,
-``flow_data``                                         y < 63 um
-``out_valid``, ``out_ready``,            East   36    Below the keep-out, y < 105 um
-``out_data``
-``s_axi_*``                              South  106
-``clk``, ``aclk``, ``rst_n``,            South  4     Clocks near the middle
-``aresetn``
-``scan_en``, ``scan_in``, ``scan_out``   South  33
+``flow_valid``, ``flow_ready``,          West   74    From 5 um above the south edge
+``flow_data``                                         of the core to 5 um below the
+                                                      backward array
+``out_valid``, ``out_ready``,            East   36    From 5 um above the south edge
+``out_data``                                          of the core to 5 um below the
+                                                      keep-out
+``s_axi_*``                              South  106   Whole edge, 5 um from the
+                                                      corners
+``clk``, ``aclk``                        South  2     Within 3 um of the middle
+``rst_n``, ``aresetn``                   South  2     Whole edge, 5 um from the
+                                                      corners
+``scan_en``, ``scan_in[15]``,            South  3     Whole edge, 5 um from the
+``scan_out[15]``                                      corners
+``scan_in[0..14]``, ``scan_out[0..14]``  South  30    Chain n on the n-th of 15
+                                                      equal stretches, west to east
 =======================================  =====  ====  ==============================
+
+Chains 0 to 14 are stitched in north-south strips from west to east, so each
+chain's ports lie below its own strip.
+
+8.7 Placement results
+---------------------
+
+The placed design of ``make place`` with ``LANES`` = 5 gives the figures
+below (``runs/first_placement.rst``). Its utilization at the start of
+placement is in section 8.2. Timing uses the constraints of section 7 with
+ideal clocks and the parasitics estimated from placement.
+
+=====================================  =========================  ===============
+Item                                   Target                     After placement
+=====================================  =========================  ===============
+Placed cells, taps and macros          About 48,000 (estimate)    57,284
+excluded
+SLVT share of the cells                At most 35%                17.6%
+Worst setup slack at SS                At least 0 ps at sign-off  +12.0 ps
+Total negative setup slack at SS       0 ps                       0 ps
+=====================================  =========================  ===============
 
 
 9 Power grid
@@ -855,11 +992,10 @@ The currents are derived as follows.
 2. The standard-cell power is taken from the sustained workload run on the
    placed netlist, and is (to be set from the power analysis). It is spread
    over the placed cells, with the lane region at its own density.
-3. The drop of each path is the current it carries times its resistance: the
-   M1 rail between two straps, the vias, and the straps out to the block
-   pins. The strap pitch is the largest that keeps the sum of these drops
-   under 12.6 mV at the worst point, which is expected in the lane region
-   or at the macros furthest from the pins.
+3. The drop of each path is the current it carries times its resistance:
+   the rails between two straps, the straps out to the block pins, and the
+   vias. A span of length L on a layer that carries j per micron with r per
+   micron drops j r L^2 / 8.
 
 =====================  =====  ========  ============  ===========
 Macro                  Count  Power     Current each  Current all
@@ -870,10 +1006,33 @@ Macro                  Count  Power     Current each  Current all
 Total                  9      19.5 mW                 27.86 mA
 =====================  =====  ========  ============  ===========
 
-The strap layers and pitch are (to be set from the power analysis), and the
-measured drop of each rail is (to be set from the power analysis). The drop
-at the SoC level adds to the block's own, which *Snare-OFR integration
-notes* covers.
+The grid built by ``flow/scripts/pdn.tcl`` is given below. Every shape on M1
+to M5 stays out of the keep-out, and the script fails if one enters it.
+
+=====  ===================================  ==========  ==========  ==========================
+Layer  Shapes                               Width (um)  Pitch (um)  Joined to
+=====  ===================================  ==========  ==========  ==========================
+M1     Rails along the rows                 0.018       Rows        M2
+M2     Rails along the rows, over M1        0.018       Rows        M1, M5
+M5     Vertical straps                      0.12        5.4         M2, each macro's M4
+                                                                    supply pins
+M6     Horizontal straps                    0.288       10.8        M5, M7
+M7     Vertical straps, the block's supply  0.544       10.8        M6
+       pins
+=====  ===================================  ==========  ==========  ==========================
+
+The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the default via
+arrays break the cut spacing rule. Each macro's M4 supply pins are joined to
+the M5 straps that pass over it. The M6 pitch is twice the M5 pitch to leave
+tracks for signals.
+
+With about 3 uA/um2 of cell current at 0.7 V, an assumed figure until step 2
+is done, step 3 gives about 0.2 mV on the rails, 0.9 mV on M5, 0.6 mV on M6
+and 1.3 mV in the via stacks. That is about 3 mV, or 0.4% of the supply, and
+it is an estimate, not a measurement. The measured drop of each rail is
+(to be set from the IR-drop check of the sign-off run of
+``signoff/snare_ofr.toml``). The drop of the SoC's grid adds to the block's
+own, which *Snare-OFR integration notes* covers.
 
 
 10 Late changes
@@ -929,6 +1088,7 @@ below.
   the new value, and the order is free.
 
 The counter adds 16 flops, the final count 16 more, and the read path two
-more words of the read multiplexer, well inside 1% of instances. The free addresses of the base read as 0
-and the region around the register file and output stage keeps free sites.
+more words of the read multiplexer, well inside 1% of instances. The free
+addresses of the base read as 0, and the region around the register file and
+output stage keeps free sites.
 In the base revision, 0x040 and 0x044 read 0.
