@@ -21,6 +21,7 @@ module median_engine (
     logic [9:0]  remainder;
     logic [10:0] zero_save;
     logic [10:0] zero_carry;
+    logic [24:0] next_plane;
     logic [14:0] decided;
 
     // Weights of the voting candidates
@@ -48,10 +49,23 @@ module median_engine (
         .carry  (vote_carry)
     );
 
-    // First cycle of a decision, the vote sum in carry-save form
+    // Next bit plane of the stored values; select 15 comes only after the
+    // last decision and gives 0
+    logic [24:0] plane_bits;
+
+    for (genvar tap = 0; tap < 25; tap++) begin : g_plane
+        logic [14:0] value;
+        assign value           = values[15*tap +: 15];
+        assign plane_bits[tap] = |(value & (15'd1 << plane_select));
+    end
+
+    // First cycle of a decision, the vote sum in carry-save form. The plane
+    // select holds through this cycle and the next, so the bit select is
+    // registered here rather than in the decision cycle.
     always_ff @(posedge clock_vote) begin
         zero_save  <= vote_save;
         zero_carry <= vote_carry;
+        next_plane <= plane_bits;
     end
 
     // Second cycle, remainder less the zero votes in 12-bit two's complement.
@@ -101,16 +115,6 @@ module median_engine (
 
     assign decision = ~keep_zero;
     assign kept     = keep_zero ? voting : candidates & ~voting;
-
-    // Next bit plane of the stored values; select 15 comes only after the
-    // last decision and gives 0
-    logic [24:0] next_plane;
-
-    for (genvar tap = 0; tap < 25; tap++) begin : g_plane
-        logic [14:0] value;
-        assign value           = values[15*tap +: 15];
-        assign next_plane[tap] = |(value & (15'd1 << plane_select));
-    end
 
     // In offset binary the first bit is the inverted sign, so the
     // negative values vote first

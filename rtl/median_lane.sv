@@ -23,31 +23,50 @@ module median_lane (
     logic       final_step;
     logic       capture;
     logic       stall;
+    logic       busy_next;
+    logic [4:0] step_next;
+    logic       done_next;
+    logic       engine_start;
 
     // Odd steps form the vote sum, even steps decide bit step / 2
     assign final_step = busy & (step == 5'd0);
     assign capture    = final_step & ~done;
     assign stall      = final_step & done;
 
-    // A load is taken in the final decision cycle, because the result moves
-    // to its own register on that edge
-    assign free = ~busy | capture;
+    // Next state
+    always_comb begin
+        busy_next = busy;
+        step_next = step;
+        if (load) begin
+            busy_next = 1'b1;
+            step_next = 5'd31;
+        end else if (capture) begin
+            busy_next = 1'b0;
+        end else if (busy & ~final_step) begin
+            step_next = step - 5'd1;
+        end
+    end
 
+    assign done_next = capture | (done & ~take);
+
+    // A load is taken in the final decision cycle, because the result moves
+    // to its own register on that edge. The free flag is registered from
+    // the next state, so the dispatch and the engines' start select begin
+    // at flops. The start select is also high after a capture without a
+    // load, which only rewrites engine state that the next load replaces.
     always_ff @(posedge clk) begin
         if (reset) begin
-            busy <= 1'b0;
-            step <= 5'd0;
-            done <= 1'b0;
+            busy         <= 1'b0;
+            step         <= 5'd0;
+            done         <= 1'b0;
+            free         <= 1'b1;
+            engine_start <= 1'b1;
         end else begin
-            if (load) begin
-                busy <= 1'b1;
-                step <= 5'd31;
-            end else if (capture) begin
-                busy <= 1'b0;
-            end else if (busy & ~final_step) begin
-                step <= step - 5'd1;
-            end
-            done <= capture | (done & ~take);
+            busy         <= busy_next;
+            step         <= step_next;
+            done         <= done_next;
+            free         <= ~busy_next | ((step_next == 5'd0) & ~done_next);
+            engine_start <= step_next == 5'd0;
         end
     end
 
@@ -138,7 +157,7 @@ module median_lane (
     median_engine u_engine_u (
         .clock_vote      (clock_vote),
         .clock_decide    (clock_decide),
-        .start           (load),
+        .start           (engine_start),
         .start_signs     (load_signs_u),
         .start_half_total(load_half_total),
         .values          (values_u),
@@ -150,7 +169,7 @@ module median_lane (
     median_engine u_engine_v (
         .clock_vote      (clock_vote),
         .clock_decide    (clock_decide),
-        .start           (load),
+        .start           (engine_start),
         .start_signs     (load_signs_v),
         .start_half_total(load_half_total),
         .values          (values_v),

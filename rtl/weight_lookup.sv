@@ -1,24 +1,15 @@
 // -----------------------------------------------------------------------------
 // weight_lookup.sv
-// Luma difference to tap weight through the table
+// Table index to tap weight
 // -----------------------------------------------------------------------------
 
 module weight_lookup (
-    input  logic [7:0]   tap_luma,
-    input  logic [7:0]   centre_luma,
+    input  logic [4:0]   index,
     input  logic [191:0] table_entries,
     output logic [5:0]   weight
 );
 
-    logic [8:0]  difference;
-    logic [7:0]  reverse_difference;
-    logic [4:0]  index;
     logic [31:0] select;
-
-    // Absolute difference, eighths
-    assign difference         = {1'b0, tap_luma} - {1'b0, centre_luma};
-    assign reverse_difference = centre_luma - tap_luma;
-    assign index              = difference[8] ? reverse_difference[7:3] : difference[7:3];
 
     // Decoded select and AND-OR of the entries, which maps to fewer cells
     // than a 32-input multiplexer tree

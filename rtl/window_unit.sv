@@ -29,6 +29,19 @@ module window_unit #(
     localparam int TAPS   = 25;
     localparam int CENTRE = 12;
 
+    // Table index, the absolute luma difference in eighths
+    function automatic logic [4:0] luma_index(
+        input logic [7:0] tap_luma,
+        input logic [7:0] centre_luma
+    );
+        logic [8:0] difference;
+        logic [7:0] reverse_difference;
+
+        difference         = {1'b0, tap_luma} - {1'b0, centre_luma};
+        reverse_difference = centre_luma - tap_luma;
+        luma_index         = difference[8] ? reverse_difference[7:3] : difference[7:3];
+    endfunction
+
     typedef struct packed {
         logic [7:0]  column;
         logic [1:0]  slot;
@@ -181,6 +194,7 @@ module window_unit #(
     logic [31:0] luma_write_data;
     logic [33:0] forward_read_data [4];
     logic [31:0] luma_read_data;
+    logic [7:0]  centre_luma;
 
     // Reads at stage 6 and writes at stage 9 are three stages apart, so they
     // never meet on a macro, and a write lands before the next row's read of
@@ -230,14 +244,18 @@ module window_unit #(
     // -------------------------------------------------------------------------
 
     logic        hold_clock;
+    logic        index_load;
     logic [33:0] forward_held [4];
     logic [31:0] luma_held;
+    logic [4:0]  held_index [4];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             read_issued <= 1'b0;
+            index_load  <= 1'b0;
         end else begin
             read_issued <= read_now;
+            index_load  <= token_load[3];
         end
     end
 
@@ -250,11 +268,16 @@ module window_unit #(
         .gated_clk  (hold_clock)
     );
 
+    // Table index of each read luma byte against the centre of the window
+    // that this column completes, which is already in the window register
     always_ff @(posedge hold_clock) begin
         for (int macro = 0; macro < 4; macro++) begin
             forward_held[macro] <= forward_read_data[macro];
         end
         luma_held <= luma_read_data;
+        for (int part = 0; part < 4; part++) begin
+            held_index[part] <= luma_index(luma_read_data[8*part +: 8], centre_luma);
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -393,36 +416,70 @@ module window_unit #(
     end
 
     // -------------------------------------------------------------------------
+    // Stage 7: table indices for the window that the next column completes
+    // -------------------------------------------------------------------------
+
+    // Indices are registered on the edge after the token enters stage 7.
+    // Tokens are two stages apart, so the previous column has entered the
+    // window by that edge and the next column enters one edge later at the
+    // earliest. The window register, the centre luma and the live luma are
+    // therefore settled, and the stored lumas are on the macro output.
+    logic       index_clock;
+    logic [4:0] older_index [20];
+    logic [4:0] live_index;
+
+    // After the next shift, column 3 is the window column, columns 0..2 the
+    // window register's columns 1..3, and the centre is column 2 of row 2
+    assign centre_luma = older_luma[4*2 + 3];
+
+    clock_gate u_gate_index (
+        .clk        (clk),
+        .enable     (index_load | reset),
+        .test_enable(scan_en),
+        .gated_clk  (index_clock)
+    );
+
+    always_ff @(posedge index_clock) begin
+        for (int row = 0; row < 5; row++) begin
+            for (int col = 0; col < 3; col++) begin
+                older_index[4*row + col] <= luma_index(older_luma[4*row + col + 1], centre_luma);
+            end
+            older_index[4*row + 3] <= luma_index(column_luma[row], centre_luma);
+        end
+        live_index <= luma_index(token_stage7.luma, centre_luma);
+    end
+
+    // -------------------------------------------------------------------------
     // Stage 8: table lookups for the window that this column completes
     // -------------------------------------------------------------------------
 
-    logic [7:0]      next_luma [TAPS];
+    logic [4:0]      next_index [TAPS];
     logic [TAPS-1:0] next_keep;
     logic [5:0]      lookup_weight [TAPS];
 
-    // After the shift, column 4 is the entering column, column 3 the window
-    // column and columns 0..2 the window register's columns 1..3
     for (genvar row = 0; row < 5; row++) begin : g_next_row
         for (genvar col = 0; col < 5; col++) begin : g_next_col
             localparam int TAP = 5*row + col;
 
-            if (col == 4) begin : g_entry
-                assign next_luma[TAP] = entry_luma[row];
-                assign next_keep[TAP] = entry_inside[row] & entry_parity_ok[row] & ~entry_flag[row];
+            if (col == 4 && row == 4) begin : g_live
+                assign next_index[TAP] = live_index;
+                assign next_keep[TAP]  = entry_inside[row] & entry_parity_ok[row] & ~entry_flag[row];
+            end else if (col == 4) begin : g_entry
+                assign next_index[TAP] = held_index[token_stage7.slot + 2'(row)];
+                assign next_keep[TAP]  = entry_inside[row] & entry_parity_ok[row] & ~entry_flag[row];
             end else if (col == 3) begin : g_column
-                assign next_luma[TAP] = column_luma[row];
-                assign next_keep[TAP] = column_inside[row] & column_parity_ok[row] & ~column_flag[row];
+                assign next_index[TAP] = older_index[4*row + col];
+                assign next_keep[TAP]  = column_inside[row] & column_parity_ok[row] & ~column_flag[row];
             end else begin : g_older
-                assign next_luma[TAP] = older_luma[4*row + col + 1];
-                assign next_keep[TAP] = older_inside[4*row + col + 1] & older_parity_ok[4*row + col + 1] & ~older_flag[4*row + col + 1];
+                assign next_index[TAP] = older_index[4*row + col];
+                assign next_keep[TAP]  = older_inside[4*row + col + 1] & older_parity_ok[4*row + col + 1] & ~older_flag[4*row + col + 1];
             end
         end
     end
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_lookup
         weight_lookup u_lookup (
-            .tap_luma     (next_luma[tap]),
-            .centre_luma  (next_luma[CENTRE]),
+            .index        (next_index[tap]),
             .table_entries(cfg_table),
             .weight       (lookup_weight[tap])
         );
