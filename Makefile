@@ -44,11 +44,43 @@ export PROJECT_ROOT = $(ROOT)
 
 all: place
 
+# ---------------------------------------------------------------- stamps
+# Each stage depends on a stamp of its inputs' content (flow/scripts/stamp.sh),
+# so a stage reruns when what it reads changes, not when a file's date does
+STAMPS = $(BUILD)/stamps
+STAMP  = $(ROOT)/flow/scripts/stamp.sh
+
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/scripts/synth_keep.tcl \
+                   flow/scripts/check_synth.tcl constraints/func.sdc constraints/common.sdc
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl \
+                   constraints/func.sdc constraints/common.sdc
+PDN_INPUTS       = $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl
+SCAN_INPUTS      = $(BUILD)/3_pdn.odb flow/scripts/scan_replace.tcl flow/scripts/common.tcl
+PLACE_INPUTS     = $(BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+                   flow/scripts/common.tcl constraints/func.sdc constraints/common.sdc
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan: FORCE | $(BUILD)/1_synth.v
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/pdn: FORCE | $(BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(PDN_INPUTS)
+
+$(STAMPS)/scan: FORCE | $(BUILD)/3_pdn.odb
+	@$(STAMP) $@ $(SCAN_INPUTS)
+
+$(STAMPS)/place: FORCE | $(BUILD)/4_scan.odb
+	@$(STAMP) $@ $(PLACE_INPUTS)
+
 # ---------------------------------------------------------------- synthesis
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth_keep.tcl flow/scripts/check_synth.tcl \
-                    constraints/func.sdc constraints/common.sdc
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $@
@@ -58,26 +90,25 @@ $(BUILD)/1_synth.v: $(wildcard rtl/*.sv) flow/config.mk flow/scripts/synth_keep.
 # ---------------------------------------------------------------- floorplan
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/common.tcl
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(STAGE) $(ROOT)/flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
 # ---------------------------------------------------------------- power grid
 pdn: $(BUILD)/3_pdn.odb
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(STAGE) $(ROOT)/flow/scripts/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
 
 # ---------------------------------------------------------------- scan flops
 scan: $(BUILD)/4_scan.odb
 
-$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scripts/scan_replace.tcl flow/scripts/common.tcl
+$(BUILD)/4_scan.odb: $(STAMPS)/scan
 	$(STAGE) $(ROOT)/flow/scripts/scan_replace.tcl 2>&1 | tee $(BUILD)/4_scan.log
 
 # ---------------------------------------------------------------- placement
 place: $(BUILD)/5_place.odb
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/common.tcl \
-                      constraints/func.sdc constraints/common.sdc
+$(BUILD)/5_place.odb: $(STAMPS)/place
 	$(STAGE) $(ROOT)/flow/scripts/place.tcl 2>&1 | tee $(BUILD)/5_place.log
 	$(MAKE) --no-print-directory check
 
