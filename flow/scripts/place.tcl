@@ -163,6 +163,17 @@ puts "PLACE global placement done after [expr {[clock seconds] - $start}] s"
 source [file join $project_root flow scripts scan_stitch.tcl]
 
 # ---------------------------------------------------------------- repair
+# One tie cell for each tied pin: the vote sums' centre ports take a
+# constant top bit, and a shared tie net across the lanes reached slews of
+# over a nanosecond
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# The flow times scan_en as a free input, so that repair buffers its 10,000
+# loads and the shift paths get hold repair; each sign-off mode holds it by
+# case analysis
+unset_case_analysis [get_ports scan_en]
+
 estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20
