@@ -11,7 +11,7 @@ module median_engine (
     input  logic [9:0]   start_half_total,
     input  logic [374:0] values,
     input  logic [149:0] weights,
-    input  logic [3:0]   plane_select,
+    input  logic [14:0]  plane,
     output logic [15:0]  median
 );
 
@@ -49,19 +49,18 @@ module median_engine (
         .carry  (vote_carry)
     );
 
-    // Next bit plane of the stored values; select 15 comes only after the
-    // last decision and gives 0
+    // Next bit plane of the stored values, selected by a one-hot plane
     logic [24:0] plane_bits;
 
     for (genvar tap = 0; tap < 25; tap++) begin : g_plane
         logic [14:0] value;
         assign value           = values[15*tap +: 15];
-        assign plane_bits[tap] = |(value & (15'd1 << plane_select));
+        assign plane_bits[tap] = |(value & plane);
     end
 
     // First cycle of a decision, the vote sum in carry-save form. The plane
-    // select holds through this cycle and the next, so the bit select is
-    // registered here rather than in the decision cycle.
+    // holds through this cycle and the next, so the bit select is registered
+    // here rather than in the decision cycle.
     always_ff @(posedge clock_vote) begin
         zero_save  <= vote_save;
         zero_carry <= vote_carry;

@@ -148,11 +148,20 @@ module median_lane (
     end
 
     // Engines
-    logic [3:0]  plane_select;
     logic [15:0] median_u;
     logic [15:0] median_v;
 
-    assign plane_select = step[4:1] - 4'd1;
+    // One-hot plane select, one copy for each engine. Decoded from the next
+    // step, it equals the plane of step[4:1] - 1 in every cycle; the decode
+    // and its fanout of 375 bit selects made the longest lane path at global
+    // route. Plane 15 comes only after the last decision and selects nothing.
+    (* keep *) logic [14:0] plane_u;
+    (* keep *) logic [14:0] plane_v;
+
+    always_ff @(posedge clk) begin
+        plane_u <= 15'd1 << (step_next[4:1] - 4'd1);
+        plane_v <= 15'd1 << (step_next[4:1] - 4'd1);
+    end
 
     median_engine u_engine_u (
         .clock_vote      (clock_vote),
@@ -162,7 +171,7 @@ module median_lane (
         .start_half_total(load_half_total),
         .values          (values_u),
         .weights         (weights),
-        .plane_select    (plane_select),
+        .plane           (plane_u),
         .median          (median_u)
     );
 
@@ -174,7 +183,7 @@ module median_lane (
         .start_half_total(load_half_total),
         .values          (values_v),
         .weights         (weights),
-        .plane_select    (plane_select),
+        .plane           (plane_v),
         .median          (median_v)
     );
 
