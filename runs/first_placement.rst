@@ -25,6 +25,7 @@ P2      47f35a4    +12.0 ps     0             -231.1 ps   3,496        67.4 %
 P3      (b)        +13.3 ps     0             -347.9 ps   8,455        69.1 %
 P4      9c1fbe0    +29.2 ps     0             -437.1 ps   3,769        68.6 %
 P5      a33da22    +29.2 ps     0             -505.3 ps   3,913        70.8 %
+P6      6fc63ce    +19.2 ps     0             -241.8 ps   7,207        69.7 %
 ======  =========  ===========  ============  ==========  ===========  ============
 
 (a) RTL of 643d17b with the flow of 47f35a4 before its synthesis setting
@@ -115,7 +116,29 @@ and detoured through the congested lanes (-190.5 ps at
 ``g_lane[0].u_median_lane.u_engine_u.next_plane[16]``). The plane select is
 now a registered one-hot copy for each engine (run P6, section 5).
 
-5 Open
+5 One-hot plane select (P6)
+===========================
+
+With the plane select registered as a one-hot word, the global-route
+estimate of P6 lost only 556 ps in all (8,105 ps in P5), on a few
+endpoints. Its worst path still ends at a plane bit select, at -241.8 ps:
+
+.. code-block:: text
+
+   214.70  214.70 ^ g_lane[0].u_median_lane.plane_v[11]$_SDFF_PN0_/QN
+   161.49  376.19 ^ place30220/Y (BUFx2_ASAP7_75t_L)
+   175.78  597.98 v _70562_/Y (OAI22x1_ASAP7_75t_R)
+   284.24 1005.09 v _70570_/Y (OR4x1_ASAP7_75t_SL)
+    70.66 1075.75 v g_lane[0].u_median_lane.u_engine_u.next_plane[14]$_DFF_P_/D
+
+Synthesis merged the two copies of the plane register despite their keep
+attribute (``plane_v`` drives the u engine), so each bit still has 50 loads.
+Placement slack fell from 29.2 to 19.2 ps, now on the vector counter of the
+configuration copy, which starts at the ``out_ready`` port (365 ps of
+input delay). The overflow rose to 7,207 edges, in the same two places as
+before.
+
+6 Open
 ======
 
 The lane region's density reaches 68 to 71% at the end of placement,
