@@ -113,8 +113,8 @@ $(BUILD)/5_place.odb: $(STAMPS)/place
 	$(MAKE) --no-print-directory check
 
 # ---------------------------------------------------------------- later stages
-cts route finish:
-	@echo "$@: not written yet" && false
+include $(ROOT)/flow/backend.mk
+include $(ROOT)/signoff/checks/checks.mk
 
 # ---------------------------------------------------------------- checks
 check: $(BUILD)/5_place.odb
@@ -152,3 +152,13 @@ test-units:
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off of the base revision on the final database, then the
+# project's own checks; both run even when the other fails
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --out $(ROOT)/build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

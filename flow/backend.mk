@@ -28,23 +28,35 @@ BACKEND_SCRIPTS = flow/scripts/corners.tcl constraints/func.sdc constraints/comm
 # ---------------------------------------------------------------- clock trees
 cts: $(BUILD)/6_cts.odb
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS)
+$(STAMPS)/cts: FORCE | $(BUILD)/5_place.odb
+	@$(STAMP) $@ $(BUILD)/5_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(STAGE) $(ROOT)/flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/6_cts.log
 
 # ---------------------------------------------------------------- routing
 route: $(BUILD)/8_route.odb
 
-$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_SCRIPTS)
+$(STAMPS)/groute: FORCE | $(BUILD)/6_cts.odb
+	@$(STAMP) $@ $(BUILD)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_SCRIPTS)
+
+$(BUILD)/7_groute.odb: $(STAMPS)/groute
 	$(STAGE) $(ROOT)/flow/scripts/global_route.tcl 2>&1 | tee $(BUILD)/7_groute.log
 
-$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/scripts/detail_route.tcl
+$(STAMPS)/route: FORCE | $(BUILD)/7_groute.odb
+	@$(STAMP) $@ $(BUILD)/7_groute.odb flow/scripts/detail_route.tcl
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
 	$(STAGE) $(ROOT)/flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
 
 # ---------------------------------------------------------------- finish
 # Database, DEF, netlist, SPEF of each corner and SDC in one session
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 
-$(BUILD)/6_final.odb: $(BUILD)/8_route.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
+$(STAMPS)/finish: FORCE | $(BUILD)/8_route.odb
+	@$(STAMP) $@ $(BUILD)/8_route.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(STAGE) $(ROOT)/flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/layout_image.py

@@ -24,9 +24,13 @@ P3     (b)        placed     +13.3 ps    0           -347.9 ps   --    8,455    
 P4     9c1fbe0    placed     +29.2 ps    0           -437.1 ps   --    3,769     --   16,342
 P5     a33da22    placed     +29.2 ps    0           -505.3 ps   --    3,913     --   16,594
 P6     6fc63ce    placed     +19.2 ps    0           -241.8 ps   --    7,207     --   16,572
+C1     (c)        CTS, GRT   -34.3 ps    -34.3       -735.4 ps   +7.5  1,929     --   --
 =====  =========  =========  ==========  ==========  ==========  ====  ========  ===  ===========
 
 (a) and (b) are explained in ``first_placement.rst``, which is the record of
-runs P1 to P6. ``trial_synthesis.rst`` records the cell counts that set
+runs P1 to P6. (c) is the back-end scripts as first committed with the flow, run on a
+copy of P1. Its first two slack columns are after the clock tree and its
+repair, the third after global route, all with propagated clocks, and its
+record is ``first_clock_tree.rst``. ``trial_synthesis.rst`` records the cell counts that set
 LANES. The picture ``snare_ofr_placed.png`` shows run P6; ``make image`` draws it
 from the placed database (cells, macros, blockages and the M5 to M7 straps).

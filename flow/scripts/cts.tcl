@@ -31,6 +31,14 @@ set repair_passes 6
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ---------------------------------------------------------------- tie cells
+# One TIELO in the checker drives over 5,000 pins. Its slew of 8 ns makes
+# nonsense of the delay tables of every gate behind it (negative delays,
+# slews of 2 ns), so each load gets a tie cell of its own
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
 # ---------------------------------------------------------------- SRAM clock pins
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the flops, so the SRAM clock pins leave the net now and join the register
@@ -162,16 +170,12 @@ while {[llength $pending]} {
     }
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
 set candidates {}
 foreach net $tree_nets {
-    set driver [net_driver $net]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
     if {$driver eq "NULL"} continue
     set gap [expr {$register_mean - $early_margin - [pin_arrival [$driver getName]/Y]}]
     if {$gap < 0} continue

@@ -13,11 +13,12 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # ---------------------------------------------------------------- detailed route
+# The global routes' layers: signals on M2 to M7, clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 set drc_report [file join $reports 8_route_drc.rpt]
 
 detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer    M7 \
     -output_drc           $drc_report \
     -drc_report_iter_step 10 \
     -verbose              1

@@ -14,9 +14,12 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # ---------------------------------------------------------------- fill
-# Plain fillers only: decap cells placed after routing can break spacing
-# to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. Each Vt flavour needs its own, for its implant
+set fill_cells {}
+foreach tag {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
 filler_placement $fill_cells
 check_placement -verbose

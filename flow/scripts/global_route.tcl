@@ -59,9 +59,10 @@ global_route -end_incremental -congestion_report_file [file join $reports 7_cong
 puts "GROUTE repair done after [expr {[clock seconds] - $start}] s"
 
 # ---------------------------------------------------------------- antennas
-# The ASAP7 technology LEF has no antenna rules, so both normally find nothing
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell,
+# so this finds nothing to mend; the routed wires are checked after detailed
+# routing, since checking the global routes takes longer than routing them
 repair_antennas
-check_antennas -report_file [file join $reports 7_antennas.rpt]
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
