@@ -110,7 +110,7 @@ place: $(BUILD)/5_place.odb
 
 $(BUILD)/5_place.odb: $(STAMPS)/place
 	$(STAGE) $(ROOT)/flow/scripts/place.tcl 2>&1 | tee $(BUILD)/5_place.log
-	$(MAKE) --no-print-directory check
+	$(STAGE) $(ROOT)/flow/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/5_check.log
 
 # ---------------------------------------------------------------- later stages
 include $(ROOT)/flow/backend.mk
