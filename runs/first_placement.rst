@@ -138,13 +138,51 @@ configuration copy, which starts at the ``out_ready`` port (365 ps of
 input delay). The overflow rose to 7,207 edges, in the same two places as
 before.
 
-6 Open
-======
+6 Lane cells spread by area (P7, P8)
+====================================
 
-The lane region's density reaches 68 to 71% at the end of placement,
-against 46% at its start, because repair buffers and neighbouring logic
-fill it. Routing is not started: the rule is to start detailed routing only
-with no overflow and with setup nearly met at global route, and neither
-holds yet. The next steps are a lane region with a density limit for
-non-lane cells, and the vertical band at y = 59 to 69 um, whose cause is not
-found yet.
+Binned in 10 um squares, the placed lanes of P6 were far from even: the
+squares north of y = 60 um held 80 to 95% of cell area and those south of it
+30 to 60%. The vertical band of overflow was the edge between the two. The
+step that moves each lane into its column spread the cells by their rank in x
+and in y, which is even in cell count but not in area. The load copies are
+the lanes' large flops (about 950 a lane), and the first pass had placed them
+towards the staging register in the north, so the north of every column took
+most of the area. The step now spreads each lane by cumulative cell area in
+x and in y.
+
+P7 tried the area spread together with a soft blockage over the gap between
+the backward array and the forward group, where the staging register stood
+in P6 (x = 110 to 130 um) and from where its load bits crossed three macros
+on M6. P8 has the area spread alone. Both routed globally without overflow.
+P8 kept the better slack, and in P8 the staging register moved by itself to
+x = 140 to 180 um below the macro band, so the blockage was not kept. The
+lane-region lines come from ``make report`` (``flow/scripts/report_place.tcl``),
+whose count of 10 um squares was added for this comparison and run on each
+placed database.
+
+.. code-block:: text
+
+   P6  REPORT lane region 10 um squares 40, densest 91.2%, above 70% 20, above 80% 13
+   P8  REPORT lane region 10 um squares 40, densest 85.4%, above 70% 26, above 80% 5
+   P8  Total          4449047        826759           18.58%             0 /  0 /  0
+
+The table below compares the three runs. Usage is the global router's total
+over M2 to M7.
+
+======  =========  ==========  ==========  ========  ==========  ===========  ==========
+Run     Commit     Place WNS   GRT WNS     Overflow  Usage       Wirelength   Densest
+======  =========  ==========  ==========  ========  ==========  ===========  ==========
+P6      6fc63ce    +19.2 ps    -241.8 ps   7,207     28.74%      874,018 um   91.2%
+P7      (d)        +17.0 ps    +13.6 ps    0         19.42%      606,571 um   85.0%
+P8      (e)        +30.2 ps    +35.4 ps    0         18.58%      584,633 um   85.4%
+======  =========  ==========  ==========  ========  ==========  ===========  ==========
+
+(d) The commit of P8 with the soft blockage over the gap added to
+``flow/scripts/floorplan.tcl``. (e) The commit that brings in the area spread.
+The worst path of P8 at global route lies in the occlusion check
+(``backward_vector[16]`` to ``stage4_energy_sum[19]``, +35.4 ps), and the lane
+plane select no longer appears among the ten worst endpoints of ``clk``.
+The lane region's average density is 72.1% in P8 against 69.7% in P6,
+since the second pass still fills the columns with other cells up to its
+target density.

@@ -80,31 +80,43 @@ global_placement \
 puts "PLACE first pass done after [expr {[clock seconds] - $start}] s"
 
 # ---------------------------------------------------------------- lanes into columns
-# Each lane keeps the order of its cells from the first pass: a cell's rank
-# in x and in y sets its place in the column, which spreads the lane evenly
-# over the column's bounding box; a cell that falls outside the column's
+# Each lane keeps the order of its cells from the first pass. A cell's
+# share of the lane's cell area below it in y (and west of it in x) sets its
+# place in the column, so cell area, not cell count, spreads evenly over the
+# column; by count, the large flops of the load copies packed the north of
+# each column to about 90% (run P6). A cell that falls outside the column's
 # boxes moves to the nearest one
+proc spread {placed index low span} {
+    set total 0.0
+    foreach entry $placed {
+        set total [expr {$total + [lindex $entry 3]}]
+    }
+    set below 0.0
+    set spread_to {}
+    foreach entry [lsort -integer -index $index $placed] {
+        set share [expr {($below + [lindex $entry 3] / 2.0) / $total}]
+        dict set spread_to [lindex $entry 0] [expr {$low + $span * $share}]
+        set below [expr {$below + [lindex $entry 3]}]
+    }
+    return $spread_to
+}
+
 dict for {name entry} $lane_groups {
     lassign $entry boxes names
     set members [lane_members $names]
-    set count [llength $members]
     set rx1 1e12; set ry1 1e12; set rx2 -1e12; set ry2 -1e12
     foreach box $boxes {
         lassign $box bx1 by1 bx2 by2
         set rx1 [expr {min($rx1, $bx1)}]; set rx2 [expr {max($rx2, $bx2)}]
         set ry1 [expr {min($ry1, $by1)}]; set ry2 [expr {max($ry2, $by2)}]
     }
-    set placed [lmap inst $members {list $inst {*}[$inst getLocation]}]
-    set rank 0
-    foreach entry [lsort -integer -index 1 $placed] {
-        dict set new_x [lindex $entry 0] [expr {$rx1 + ($rx2 - $rx1 - 500) * $rank / max(1, $count - 1)}]
-        incr rank
+    set placed {}
+    foreach inst $members {
+        set master [$inst getMaster]
+        lappend placed [list $inst {*}[$inst getLocation] [expr {double([$master getWidth]) * [$master getHeight]}]]
     }
-    set rank 0
-    foreach entry [lsort -integer -index 2 $placed] {
-        dict set new_y [lindex $entry 0] [expr {$ry1 + ($ry2 - $ry1 - 300) * $rank / max(1, $count - 1)}]
-        incr rank
-    }
+    set new_x [spread $placed 1 $rx1 [expr {$rx2 - $rx1 - 500}]]
+    set new_y [spread $placed 2 $ry1 [expr {$ry2 - $ry1 - 300}]]
     foreach inst $members {
         set nx [dict get $new_x $inst]
         set ny [dict get $new_y $inst]

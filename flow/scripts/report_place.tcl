@@ -32,8 +32,10 @@ set region_area 0.0
 foreach box $lane_boxes {
     set region_area [expr {$region_area + [overlap $box $box]}]
 }
-set own_area   0.0
-set other_area 0.0
+set own_area    0.0
+set other_area  0.0
+set square_size 10000
+set square_area {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -48,12 +50,38 @@ foreach inst [$block getInsts] {
     } else {
         set other_area [expr {$other_area + $inside}]
     }
+    set square [format "%d,%d" [expr {[$box xMin] / $square_size}] [expr {[$box yMin] / $square_size}]]
+    if {![dict exists $square_area $square]} {
+        dict set square_area $square 0.0
+    }
+    dict set square_area $square [expr {[dict get $square_area $square] + $inside}]
+}
+
+# Densest 10 um squares, counted where a square lies wholly in the region
+set square_counts {0 0 0}
+set densest 0.0
+dict for {square area} $square_area {
+    lassign [split $square ,] column row
+    set square_box [list [expr {$column * $square_size}] [expr {$row * $square_size}] \
+        [expr {($column + 1) * $square_size}] [expr {($row + 1) * $square_size}]]
+    set covered 0.0
+    foreach lane_box $lane_boxes {
+        set covered [expr {$covered + [overlap $square_box $lane_box]}]
+    }
+    if {$covered < $square_size * $square_size * 0.999} continue
+    set density [expr {100.0 * $area / $covered}]
+    set densest [expr {max($densest, $density)}]
+    lset square_counts 0 [expr {[lindex $square_counts 0] + 1}]
+    if {$density > 70.0} { lset square_counts 1 [expr {[lindex $square_counts 1] + 1}] }
+    if {$density > 80.0} { lset square_counts 2 [expr {[lindex $square_counts 2] + 1}] }
 }
 set density_report [open [file join $reports 5_place_density.rpt] w]
 foreach channel [list stdout $density_report] {
     puts $channel [format "REPORT lane region %.0f um2, lane cells %.1f%%, other cells %.1f%%, density %.1f%%" \
         [expr {$region_area / 1e6}] [expr {100 * $own_area / $region_area}] \
         [expr {100 * $other_area / $region_area}] [expr {100 * ($own_area + $other_area) / $region_area}]]
+    puts $channel [format "REPORT lane region 10 um squares %d, densest %.1f%%, above 70%% %d, above 80%% %d" \
+        {*}[lrange $square_counts 0 0] $densest {*}[lrange $square_counts 1 2]]
 }
 
 # ---------------------------------------------------------------- congestion

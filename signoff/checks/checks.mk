@@ -3,6 +3,8 @@
 # Targets of the project's own sign-off checks
 # ------------------------------------------------------------------------------
 
+SHELL := /bin/bash
+
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CHECKS_DIR  := $(CHECKS_ROOT)/signoff/checks
 
@@ -20,22 +22,33 @@ TIMING_SPEF   ?= $(BUILD)/6_final_CORNER.spef
 
 export CHECK_JOBS
 
-# Utilization at the start of placement and the SLVT share are checked by
-# flow/scripts/check_floorplan.tcl, so no target here repeats them
+# The floorplan check of placement (utilization at the start of placement,
+# keep-out, macros, pins, layers, chains, SLVT share) runs again on the
+# final database, where repair and the trees have added cells
+FINAL_ODB  ?= $(BUILD)/6_final.odb
+FLOW_HOME  ?= /opt/orfs/flow
+CHECK_LANES ?= $(or $(LANES),5)
 
-.PHONY: own-checks own-checks-bad scan-shift four-state clock-tree flat-timing
+.PHONY: own-checks own-checks-bad scan-shift four-state clock-tree flat-timing floorplan-final
 
 # ---------------------------------------------------------------- all checks
 # Every check runs even after one fails, and the target fails if any did
 own-checks:
 	@status=0; \
-	for target in four-state scan-shift clock-tree flat-timing; do \
+	for target in floorplan-final four-state scan-shift clock-tree flat-timing; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$target BUILD=$(BUILD) CHECKS_OUT=$(CHECKS_OUT) \
 	        SCAN_SOURCE=$(SCAN_SOURCE) TIMING_SOURCE=$(TIMING_SOURCE) TIMING_SPEF=$(TIMING_SPEF) || status=1; \
 	done; \
 	exit $$status
 
 # ---------------------------------------------------------------- each check
+floorplan-final:
+	mkdir -p $(CHECKS_OUT)
+	cd $(CHECKS_ROOT) && PROJECT_ROOT=$(CHECKS_ROOT) BUILD_DIR=$(BUILD) LANES=$(CHECK_LANES) \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(FINAL_ODB) \
+	    openroad -exit -no_splash -threads $(CHECK_JOBS) flow/scripts/check_floorplan.tcl \
+	    2>&1 | tee $(CHECKS_OUT)/floorplan_final.log; exit $${PIPESTATUS[0]}
+
 four-state:
 	$(CHECKS_DIR)/four_state.sh $(CHECKS_OUT)/four_state
 
