@@ -45,6 +45,10 @@ foreach corner $corners {
     read_spef -corner $corner $spef_file
 }
 
+# The flat-timing check also times the typical corner; the kit's extraction
+# rules have one corner, so its SPEF is the same extraction
+write_spef [file join $build_dir 6_final_typical.spef]
+
 # Constraints as read on this layout, port budgets resolved against its tree
 write_sdc -no_timestamp [file join $build_dir 6_final.sdc]
 
