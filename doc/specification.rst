@@ -580,7 +580,8 @@ The flops are stitched by location into 16 chains, none mixing clock domains.
 Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``aclk``
 domain. No chain ends on a synchronizer's first stage. The chain ports are
 declared in the RTL with ``scan_out`` tied low, and the chains are stitched in
-the flow. The chain lengths are (to be set from the first placement).
+the flow. In run P8, chains 0 to 14 hold 678 or 679 flops each and chain 15
+holds 285.
 
 6.7 Clock gating
 ----------------
@@ -913,15 +914,18 @@ The floorplan script sizes the region from the synthesized lane cells,
 counted with scan flops, at 46% with the tap share. The region takes the area
 east of the luma macro, from the south edge of the core to a halo below the
 keep-out, and where that is not enough it extends west below the lower forward
-tier. The lane cell area is (to be set from the trial synthesis).
+tier. The synthesized lane cells, counted with scan flops, take 2,973 um2
+for 5 lanes, so the region is 6,513 um2 and lies wholly east of the luma
+macro.
 
 Each lane is an inclusive placement region, a north-south column of equal
 area. The staging register runs along the west side of the lane group, so each
 of its 961 load bits crosses every lane column on one horizontal track. On the
 plan's first outline the west side was 105 um high, which gives 9.2 tracks per
 micron, or 15.3 over 63 um. M2, M4 and M6 offer 25.9, 20.8 and 15.6 horizontal
-tracks per micron. The densities and congestion of the placed lane region are
-(to be set from the first placement).
+tracks per micron. In run P8 the placed lane region holds the lane cells at
+45.6% and other cells at 26.5% of its area, and its densest 10 um square is
+at 85.4%. The global route of P8 has no overflow (``runs/first_placement.rst``).
 
 8.6 Pins
 --------
