@@ -47,36 +47,104 @@ module snare_ofr_tb;
     logic [15:0] scan_in = '0;
     logic [15:0] scan_out;
 
+    // Input hold
+    // Inputs are driven right after a clock edge. A netlist clocks its flops
+    // a delta cycle after the clock port, where Verilator has already
+    // applied the new input, so each input reaches the design 50 ps after
+    // the bench drives it and every flop keeps the previous cycle's value.
+    localparam realtime INPUT_HOLD_NS = 0.05;
+
+    logic [157:0] driven_inputs;
+    logic [157:0] design_inputs = '0;
+    logic        rst_n_pin;
+    logic        aresetn_pin;
+    logic        flow_valid_pin;
+    logic [71:0] flow_data_pin;
+    logic        out_ready_pin;
+    logic        s_axi_awvalid_pin;
+    logic [11:0] s_axi_awaddr_pin;
+    logic        s_axi_wvalid_pin;
+    logic [31:0] s_axi_wdata_pin;
+    logic [3:0]  s_axi_wstrb_pin;
+    logic        s_axi_bready_pin;
+    logic        s_axi_arvalid_pin;
+    logic [11:0] s_axi_araddr_pin;
+    logic        s_axi_rready_pin;
+    logic        scan_en_pin;
+    logic [15:0] scan_in_pin;
+
+    assign driven_inputs = {
+        rst_n,
+        aresetn,
+        flow_valid,
+        flow_data,
+        out_ready,
+        s_axi_awvalid,
+        s_axi_awaddr,
+        s_axi_wvalid,
+        s_axi_wdata,
+        s_axi_wstrb,
+        s_axi_bready,
+        s_axi_arvalid,
+        s_axi_araddr,
+        s_axi_rready,
+        scan_en,
+        scan_in
+    };
+
+    always @(driven_inputs) begin
+        design_inputs <= #(INPUT_HOLD_NS) driven_inputs;
+    end
+
+    assign {
+        rst_n_pin,
+        aresetn_pin,
+        flow_valid_pin,
+        flow_data_pin,
+        out_ready_pin,
+        s_axi_awvalid_pin,
+        s_axi_awaddr_pin,
+        s_axi_wvalid_pin,
+        s_axi_wdata_pin,
+        s_axi_wstrb_pin,
+        s_axi_bready_pin,
+        s_axi_arvalid_pin,
+        s_axi_araddr_pin,
+        s_axi_rready_pin,
+        scan_en_pin,
+        scan_in_pin
+    } = design_inputs;
+
     snare_ofr dut (
         .clk          (clk),
         .aclk         (aclk),
-        .rst_n        (rst_n),
-        .aresetn      (aresetn),
-        .flow_valid   (flow_valid),
+        .rst_n        (rst_n_pin),
+        .aresetn      (aresetn_pin),
+        .flow_valid   (flow_valid_pin),
         .flow_ready   (flow_ready),
-        .flow_data    (flow_data),
+        .flow_data    (flow_data_pin),
         .out_valid    (out_valid),
-        .out_ready    (out_ready),
+        .out_ready    (out_ready_pin),
         .out_data     (out_data),
-        .s_axi_awvalid(s_axi_awvalid),
+        .s_axi_awvalid(s_axi_awvalid_pin),
         .s_axi_awready(s_axi_awready),
-        .s_axi_awaddr (s_axi_awaddr),
-        .s_axi_wvalid (s_axi_wvalid),
+        .s_axi_awaddr (s_axi_awaddr_pin),
+        .s_axi_wvalid (s_axi_wvalid_pin),
         .s_axi_wready (s_axi_wready),
-        .s_axi_wdata  (s_axi_wdata),
-        .s_axi_wstrb  (s_axi_wstrb),
+        .s_axi_wdata  (s_axi_wdata_pin),
+        .s_axi_wstrb  (s_axi_wstrb_pin),
         .s_axi_bvalid (s_axi_bvalid),
-        .s_axi_bready (s_axi_bready),
+        .s_axi_bready (s_axi_bready_pin),
         .s_axi_bresp  (s_axi_bresp),
-        .s_axi_arvalid(s_axi_arvalid),
+        .s_axi_arvalid(s_axi_arvalid_pin),
         .s_axi_arready(s_axi_arready),
-        .s_axi_araddr (s_axi_araddr),
+        .s_axi_araddr (s_axi_araddr_pin),
         .s_axi_rvalid (s_axi_rvalid),
-        .s_axi_rready (s_axi_rready),
+        .s_axi_rready (s_axi_rready_pin),
         .s_axi_rdata  (s_axi_rdata),
         .s_axi_rresp  (s_axi_rresp),
-        .scan_en      (scan_en),
-        .scan_in      (scan_in),
+        .scan_en      (scan_en_pin),
+        .scan_in      (scan_in_pin),
         .scan_out     (scan_out)
     );
 
