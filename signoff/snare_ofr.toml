@@ -65,3 +65,31 @@ load_ff   = 5
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[14]", "s_axi_rdata[15]"]
+reason = "every AXI access is answered OKAY, and bits 14 and 15 are reserved in every register of the map, so they read 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[14]", "s_axi_wdata[15]"]
+reason = "registers are 32-bit words at word-aligned addresses, and bits 14 and 15 are reserved in every register of the map"
+
+# ---------------------------------------------------------------- crossings
+# Each reset enters its own two-flop synchronizer, which asserts
+# asynchronously and releases on the second clock edge
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.release_n", "u_core_reset_sync.rst_sync_n"]
+modes  = ["func"]
+reason = "core reset, synchronized to clk by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+to     = ["u_axi_reset_sync.release_n", "u_axi_reset_sync.rst_sync_n"]
+modes  = ["func"]
+reason = "AXI reset, synchronized to aclk by u_axi_reset_sync"

@@ -230,13 +230,19 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Routed wires are read path by path with the wire decoder
 set high_wires 0
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcode [$decoder next]
+    while {$opcode != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            if {[[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_wires }
+        }
+        set opcode [$decoder next]
     }
 }
 verdict [expr {$flow_top <= $top_level && $high_pins == 0 && $high_wires == 0}] routing_layers \
@@ -351,7 +357,7 @@ set standard_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr standard_cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
 }

@@ -23,6 +23,14 @@ set offset_limit 30.0
 set failures {}
 set figures  {}
 
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so shift mode's case analysis on scan_en would leave the gated registers
+# unclocked here. The tree is the same in both modes and the gate's CLK to
+# GCLK arc does not depend on SE, so scan_en is released for this check.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 if {!$::clock_tree_built} {
     puts "SESSION $mode $corner FAIL no clock tree in $source_name ($clocks)"
     exit 1
