@@ -155,10 +155,12 @@ clean:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base revision on the final database, then the
-# project's own checks; both run even when the other fails
+# project's own checks; both run even when the other fails. SIGNOFF_FLAGS
+# can add --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --out $(ROOT)/build/signoff/$(DESIGN) || status=1; \
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROOT)/build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

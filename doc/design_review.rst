@@ -115,8 +115,10 @@ The findings, with their severity, fix and covering run, are listed below.
      - Every clock gate's enable is ORed with its domain's reset
        (section 6.7).
      - ``+test=resets``: each reset alone with the block idle and with
-       ``out_ready`` low, then a read of every register. Sign-off gate-level
-       runs from random start states.
+       ``out_ready`` low, then a read of every register. The gate-level runs
+       of sign-off runs S1 and S2 (``runs/first_signoff.rst``): every bench
+       run on the synthesized and the final netlist, from three random start
+       states and from all ones.
    * - R10
      - Built on the ECO 1 database, ECO 2 could not be delivered alone, and
        its 1% budget and proof covered both changes.
@@ -139,8 +141,9 @@ The findings, with their severity, fix and covering run, are listed below.
      - Minor
      - The SoC bypasses its divider in test, so both ports run at 10 ns
        (section 6.5, integration notes).
-     - Shift-mode timing in the sign-off run of ``snare_ofr``, and the scan
-       shift simulation of ``make signoff``.
+     - Shift-mode timing of sign-off runs S1 and S2 at SS, TT and FF with
+       both clocks at 10 ns, and the scan shift simulation of ``make
+       signoff`` on the routed netlist (``runs/first_signoff.rst``).
    * - R13
      - A target in row r after column x lies within seven rows but is marked
        occluded, which is narrower than the required reach.
@@ -154,8 +157,11 @@ The findings, with their severity, fix and covering run, are listed below.
      - Serious
      - The region holds the lanes at no more than 46%, at least 7,700 um2
        for 5 lanes and 9,200 um2 for 6, and extends west (section 8.5).
-     - ``runs/first_placement.rst``: density and congestion maps of the lane
-       region. Routed congestion in the sign-off run of ``snare_ofr``.
+     - ``runs/first_placement.rst``: lane-region density of runs P6 to P8 in
+       10 um squares, and the global route of P8 without overflow.
+       ``runs/first_route.rst``: the global route after the clock tree and
+       the detailed route of run R1, without overflow and with no router
+       violation, and the routing check of sign-off runs S1 and S2.
    * - R15
      - Loading about 950 bits into five horizontal lane strips of 21 um took
        about 45 horizontal tracks per micron of strip edge, against about 48
@@ -164,8 +170,9 @@ The findings, with their severity, fix and covering run, are listed below.
      - Lanes are north-south columns with the staging register along their
        west side, so each load bit uses one horizontal track across all of
        them, about 9 per micron (section 8.5).
-     - ``runs/first_placement.rst``: global route overflow and the congestion
-       map of the lane region.
+     - ``runs/first_placement.rst``: global-route overflow of runs P2 to P8
+       by place (none in P8). ``runs/first_route.rst``: the routed design of
+       run R1, without overflow or router violation.
    * - R16
      - A doubled 6-bit center weight needs 7 bits. Shifting it on a 6-bit
        port gives 2w mod 64, and a correct patch there adds an adder in the

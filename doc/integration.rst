@@ -165,11 +165,12 @@ down to those pins adds to it, since the two drops lie in series, so the
 allowance for the cells is shared between the two levels. The block's grid is
 designed for an estimated drop of about 0.4% (*Snare-OFR specification*,
 section 9), which leaves the rest of a 2% total to the top's grid. The
-block's measured drop, which sets the top's share, and the current that the
-top must deliver to each instance, are (to be set from the IR-drop check of
-the sign-off run of ``signoff/snare_ofr.toml``). For that analysis each
-``fakeram_256x128`` is counted at 3 mW and each other macro at 1.5 mW,
-19.5 mW for the nine macros.
+block's measured drop sets the top's share. Sign-off run S1 of
+``signoff/snare_ofr.toml`` measured 1.26% (8.8 mV) on VDD and 1.23% (8.6 mV)
+on VSS at 56.3 mW, which leaves 0.74% of a 2% total to the top's grid. The
+top must deliver about 80 mA to each instance at 0.7 V. In that analysis the
+sign-off adds 3 mW to each ``fakeram_256x128`` and 1.5 mW to each other
+macro, 19.5 mW for the nine macros, on top of their Liberty power.
 
 
 6 Revisions

@@ -699,8 +699,10 @@ The tester thus has 4 ns each way of the 10 ns shift cycle.
 The clock-tree targets are given below. The project's clock-tree check
 (``signoff/checks/clock_tree.tcl``, target ``clock-tree`` of
 ``signoff/checks/checks.mk``) measures them on the routed design at the slow
-and fast corners in both modes. The measured figures are (to be set from the
-first routed run).
+and fast corners in both modes. On the routed design of run R1 it measured,
+in func mode, the figures below. Sign-off's clocks check adds a limit of
+60 ps on the slew at every register clock pin at the typical corner, which
+R1 missed on two leaves and the ECO stage mends (``runs/first_route.rst``).
 
 ================================================  ============================
 Item                                              Target
@@ -709,6 +711,16 @@ Insertion delay of each tree, latest sink         At most 455 ps
 Mean arrivals of the ``clk`` and ``aclk`` trees   At most 30 ps apart
 Clock-path slew                                   Not limited, not measured
 ================================================  ============================
+
+The figures of run R1 are given below.
+
+=========================================  ==========  ==========
+Item                                       SS          FF
+=========================================  ==========  ==========
+Insertion delay, ``clk``, latest sink      401.0 ps    244.8 ps
+Insertion delay, ``aclk``, latest sink     373.2 ps    216.9 ps
+Mean arrivals of the two trees, apart      17.8 ps     3.2 ps
+=========================================  ==========  ==========
 
 The insertion delay is held to half the core period, so that the 5% derates
 cost less than 5% of the period on a path whose branches part at the root.
@@ -994,7 +1006,9 @@ The currents are derived as follows.
    1.5 mW, converted to current at the nominal 0.7 V, as listed in the table
    below.
 2. The standard-cell power is taken from the sustained workload run on the
-   placed netlist, and is (to be set from the power analysis). It is spread
+   placed netlist. In sign-off run S1 the workload on the final netlist
+   drew 56.3 mW, of which 47.4 mW in the SRAMs and 8.9 mW in the standard
+   cells and the clock trees. It is spread
    over the placed cells, with the lane region at its own density.
 3. The drop of each path is the current it carries times its resistance:
    the rails between two straps, the straps out to the block pins, and the
@@ -1033,9 +1047,11 @@ tracks for signals.
 With about 3 uA/um2 of cell current at 0.7 V, an assumed figure until step 2
 is done, step 3 gives about 0.2 mV on the rails, 0.9 mV on M5, 0.6 mV on M6
 and 1.3 mV in the via stacks. That is about 3 mV, or 0.4% of the supply, and
-it is an estimate, not a measurement. The measured drop of each rail is
-(to be set from the IR-drop check of the sign-off run of
-``signoff/snare_ofr.toml``). The drop of the SoC's grid adds to the block's
+it is an estimate, not a measurement. Sign-off run S1 measured a static drop
+of 1.26% (8.8 mV) on VDD and 1.23% (8.6 mV) on VSS, both worst at forward
+SRAM 3, with the block fed over its M7 pins at the workload's power. The
+SRAMs' power in that analysis, 47.4 mW, is over twice the 19.5 mW assumed
+above. The drop of the SoC's grid adds to the block's
 own, which *Snare-OFR integration notes* covers.
 
 

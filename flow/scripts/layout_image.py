@@ -9,7 +9,11 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
+arguments = sys.argv[1:]
+routed = arguments[0] == "--routed"
+if routed:
+    arguments = arguments[1:]
+def_file, png_file, lef_files = arguments[0], arguments[1], arguments[2:]
 
 # ---------------------------------------------------------------- read
 options = db.LoadLayoutOptions()
@@ -28,9 +32,12 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 
 # ---------------------------------------------------------------- layers
-# Outlines, blockages, regions and pins; wires are left out to keep the
-# picture readable at this scale
+# Outlines, blockages, regions, pins and the upper straps of a placed
+# design. A routed one shows its wires instead of cell outlines, which the
+# filler cells would turn into one solid area
 shown = ("OUTLINE", "BLOCKAGE", "REGION", "PIN", "M5", "M6", "M7")
+if routed:
+    shown = ("BLOCKAGE", "PIN", "M2", "M3", "M4", "M5", "M6", "M7")
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
