@@ -3,7 +3,7 @@
 # Clock trees, routing, finish, GDS and hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route finish gds views
+.PHONY: cts route eco finish gds views
 
 # ---------------------------------------------------------------- corners
 # The platform's WC and BC Liberty lists in the three Vt flavours; the SRAM
@@ -49,18 +49,29 @@ $(STAMPS)/route: FORCE | $(BUILD)/7_groute.odb
 $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(STAGE) $(ROOT)/flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
 
+# ---------------------------------------------------------------- ECO
+# Port buffers, clock-pin slew and the last hold misses, repaired on the
+# routed database and routed again where they changed
+eco: $(BUILD)/8_eco.odb
+
+$(STAMPS)/eco: FORCE | $(BUILD)/8_route.odb
+	@$(STAMP) $@ $(BUILD)/8_route.odb flow/scripts/eco.tcl $(BACKEND_SCRIPTS)
+
+$(BUILD)/8_eco.odb: $(STAMPS)/eco
+	$(STAGE) $(ROOT)/flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
 # ---------------------------------------------------------------- finish
 # Database, DEF, netlist, SPEF of each corner and SDC in one session
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 
-$(STAMPS)/finish: FORCE | $(BUILD)/8_route.odb
-	@$(STAMP) $@ $(BUILD)/8_route.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
+$(STAMPS)/finish: FORCE | $(BUILD)/8_eco.odb
+	@$(STAMP) $@ $(BUILD)/8_eco.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(STAGE) $(ROOT)/flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/6_final.def $@ $(LEF_FILES)
+	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(BUILD)/6_final.def $@ $(LEF_FILES)
 
 # ---------------------------------------------------------------- GDS
 # The platform's KLayout technology carries the layer map; its LEF paths are
