@@ -9,32 +9,47 @@ Implementation runs
 
 Each run of the flow that decided something is listed below, failed ones too.
 Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and
-27 ps of uncertainty, with ideal clocks and placement parasitics ("place") or
-the global-route estimate of ``make report`` ("GRT"). Hold is not judged
-before the clock tree is built. No run has reached detailed routing, so no
-DRC count exists yet. Area is the design area that OpenROAD reports at the
-end of placement (standard cells and macros).
+27 ps of uncertainty. For placed runs (P) it is taken with ideal clocks and
+placement parasitics ("Stage WNS") and at the global-route estimate of
+``make report`` ("GRT WNS"). For the back-end runs (C, R, E) the first
+column is at the end of the stage named, with propagated clocks and both
+corners loaded, and for sign-off runs (S) it is the sign-off's figure on
+extracted parasitics. Hold is the worst of SS and FF. DRC is the router's
+violation count for R and E, and the sign-off DRC deck's judged violations
+for S. Area is the design area that OpenROAD reports (standard cells and
+macros).
 
-=====  =========  =========  ==========  ==========  ==========  ====  ========  ===  ===========
-Run    Commit     Stage      WNS place   TNS place   WNS GRT     Hold  Overflow  DRC  Area (um2)
-=====  =========  =========  ==========  ==========  ==========  ====  ========  ===  ===========
-P1     (a)        placed     -191.7 ps   -2,381.7    -439.9 ps   --    --        --   --
-P2     47f35a4    placed     +12.0 ps    0           -231.1 ps   --    3,496     --   16,177
-P3     (b)        placed     +13.3 ps    0           -347.9 ps   --    8,455     --   16,270
-P4     9c1fbe0    placed     +29.2 ps    0           -437.1 ps   --    3,769     --   16,342
-P5     a33da22    placed     +29.2 ps    0           -505.3 ps   --    3,913     --   16,594
-P6     6fc63ce    placed     +19.2 ps    0           -241.8 ps   --    7,207     --   16,572
-C1     (c)        CTS, GRT   -34.3 ps    -34.3       -735.4 ps   +7.5  1,929     --   --
-P7     (d)        placed     +17.0 ps    0           +13.6 ps    --    0         --   16,659
-P8     (e)        placed     +30.2 ps    0           +35.4 ps    --    0         --   16,485
-=====  =========  =========  ==========  ==========  ==========  ====  ========  ===  ===========
+=====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
+Run    Commit     Stage       Stage WNS   TNS         GRT WNS     Hold      Overflow  DRC  Area (um2)
+=====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
+P1     (a)        placed      -191.7 ps   -2,381.7    -439.9 ps   --        --        --   --
+P2     47f35a4    placed      +12.0 ps    0           -231.1 ps   --        3,496     --   16,177
+P3     (b)        placed      +13.3 ps    0           -347.9 ps   --        8,455     --   16,270
+P4     9c1fbe0    placed      +29.2 ps    0           -437.1 ps   --        3,769     --   16,342
+P5     a33da22    placed      +29.2 ps    0           -505.3 ps   --        3,913     --   16,594
+P6     6fc63ce    placed      +19.2 ps    0           -241.8 ps   --        7,207     --   16,572
+C1     (c)        CTS, GRT    -34.3 ps    -34.3       -735.4 ps   +7.5 ps   1,929     --   --
+P7     (d)        placed      +17.0 ps    0           +13.6 ps    --        0         --   16,659
+P8     6f398a8    placed      +30.2 ps    0           +35.4 ps    --        0         --   16,485
+R1     3faf983    finished    +32.1 ps    0           +2.2 ps     -8.1 ps   0         0    17,337
+S1     fc0387f    sign-off    +38.2 ps    0           --          -8.0 ps   --        0    --
+S0     081aec3    sign-off    +38.2 ps    0           --          -8.0 ps   --        0    --
+E1     76a519f    ECO         +16.6 ps    0           --          -6.8 ps   0         0    17,382
+S2     76a519f    sign-off    +16.0 ps    0           --          -6.8 ps   --        0    --
+=====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (a) and (b) are explained in ``first_placement.rst``, which is the record of
-runs P1 to P6. (c) is the back-end scripts as first committed with the flow, run on a
+runs P1 to P8. (c) is the back-end scripts as first committed with the flow, run on a
 copy of P1. Its first two slack columns are after the clock tree and its
 repair, the third after global route, all with propagated clocks, and its
-record is ``first_clock_tree.rst``. (d) and (e) are explained in
-``first_placement.rst`` (section 6): P7 was not kept, and (e) is the commit
-that spreads the lane cells by area. ``trial_synthesis.rst`` records the cell counts that set
-LANES. The picture ``snare_ofr_placed.png`` shows run P8; ``make image`` draws it
-from the placed database (cells, macros, blockages and the M5 to M7 straps).
+record is ``first_clock_tree.rst``. (d) is explained in
+``first_placement.rst`` (section 6) and was not kept. R1 and E1 are recorded
+in ``first_route.rst``; the GRT column of R1 is the global route after the
+tree and its repair. S0, S1 and S2 are recorded in ``first_signoff.rst``, with
+short excerpts of S1 and S2 in ``excerpts_S1.txt`` and ``excerpts_S2.txt``
+(written by ``flow/scripts/excerpts.py``). S0 is ``make signoff`` from a
+clean checkout, which rebuilt R1 exactly.
+``trial_synthesis.rst`` records the cell counts that set LANES. The picture
+``snare_ofr_placed.png`` shows run P8 (``make image``: cells, macros,
+blockages and the M5 to M7 straps), and ``snare_ofr_routed.png`` shows run
+E1 (wires on M2 to M7, blockages, pins).

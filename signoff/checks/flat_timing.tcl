@@ -6,6 +6,15 @@
 # Snare-OFR is one flat level, so this session times the whole design
 source [file join $::env(PROJECT_ROOT) signoff checks load_corner.tcl]
 
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so with
+# shift mode's case analysis every gated register would go untimed (run S2
+# passed shift hold here while sign-off found a -6.8 ps scan hop). In shift
+# mode scan_en is released, which times the functional D paths at the shift
+# period as well and can only add paths
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------- slack
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
