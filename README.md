@@ -6,7 +6,7 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 The block is **not signed off**. It is routed to GDS, and the whole `signoff` run on the final database (run S2) fails on two items only: one hold path of a scan hop misses by 6.8 ps at FF, and 14 register clock pins have up to 72.5 ps of slew at TT against 60 ps. Both are listed in `signoff/pending` and below.
 
-**RTL freeze** is declared at commit 76a519f. The RTL in `rtl/` has not changed since 6fc63ce, and no run of the first full pass called for a change. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
+**RTL freeze**: the RTL is frozen at 6fc63ce, the last commit that changed `rtl/`. The freeze was declared in c51fab5, after the first full pass (runs R1, E1, S1 and S2), none of whose runs called for an RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
 
 ## Targets and results
 
