@@ -4,7 +4,7 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 ![Routed layout, run E1](runs/snare_ofr_routed.png)
 
-The block is **not signed off**. It is routed to GDS, and the whole `signoff` run on the final database (run S2) fails on two items only: one hold path of a scan hop misses by 6.8 ps at FF, and 14 register clock pins have up to 72.5 ps of slew at TT against 60 ps. Both are listed in `signoff/pending` and below.
+The block is **not signed off**. It is routed to GDS, and the whole `signoff` run on the final database (run S2) leaves two items open (its verdict was FAIL only because `signoff/pending` still listed a third item, electrical, which passed): one hold path of a scan hop misses by 6.8 ps at FF, and 14 register clock pins have up to 72.5 ps of slew at TT against 60 ps. Both are listed in `signoff/pending` and below.
 
 **RTL freeze**: the RTL is frozen at 6fc63ce, the last commit that changed `rtl/`. The freeze was declared in c51fab5, after the first full pass (runs R1, E1, S1 and S2), none of whose runs called for an RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
 
