@@ -10,8 +10,9 @@ Snare-OFR design review
 The plan was reviewed against the requirements before any design work. Each
 finding is a concrete case that fails on the plan as it was first written.
 Findings R1 to R18 come from the first review and S1 to S4 from a second
-review of the plan. The fixes are part of *Snare-OFR specification*, and the
-sections cited below are its sections.
+review of the plan. E1 to E8 come from a review of the late changes, their
+patches and their procedure (section 10). The fixes are part of *Snare-OFR
+specification*, and the sections cited below are its sections.
 
 Each row names the testbench run (``tb/snare_ofr_tb.sv`` with its plusarg),
 the run record in ``runs/`` or the sign-off run that must show the case. This
@@ -244,6 +245,146 @@ The findings, with their severity, fix and covering run, are listed below.
      - ``+test=resets``: each reset at its minimum length in each cycle of
        the START transfer between the clocks, from a random start state.
        Sign-off gate-level runs.
+   * - E1
+     - ECO 1's reserve is read on the base, where ECO 1's new paths are not
+       timed. In each of the 11 ``vote_sum`` copies, centre bit 6 is tied
+       low and feeds an XOR2 A, an AO21 B, an OA21 B, an OA21 A1 and an AO221
+       A1 pin. The timer propagates the tie, so the OA21 whose B is tied
+       (``_0729_`` in every copy) is a constant 0, and its arcs from operand
+       bits ``weights[137]`` and ``weights[143]`` (taps 23 and 24, bit 5) are
+       disabled, as is the AO221's A2 arc. ECO 1 times these arcs, and the
+       path from tap 12's bit-5 gate through the five pins, for the first
+       time. ``make loop-report`` also leaves out the window unit's total
+       registers, where the ``u_total`` copy ends. Section 7.1 reads the
+       reserve after placement, and section 10.3 on the extraction.
+     - Serious
+     - ECO 1's margin is measured on ECO 1's own paths. Before the edit, a
+       session on the base database moves the 341 pins in memory, without
+       writing, and reports the vote and total registers at SS with the
+       moved nets estimated from placement. ``make loop-report`` gains the
+       total registers as a group. Sections 7.1 and 10.3 name this measure
+       in place of the fixed 45 ps.
+     - ``make loop-report`` on the ECO 1 database at SS on its own
+       extraction, every group at 0 ps or more, and the timing of the
+       sign-off run of ``signoff/snare_ofr_eco1.toml``.
+   * - E2
+     - Step 2 of section 10.3 copies ECO 2's cones from the patched netlist,
+       but the generated names of the two netlists do not agree. Each of the
+       198 generated nets at the inputs of the cones names a different
+       signal in the base. For example, ``_00042_`` is the QN of
+       ``occluded_count[15]`` in the patched netlist and of
+       ``u_config_copy.column[7]`` in the base database, so a copy by name
+       wires the new logic to the column counter. Also, 434 of the 499
+       copied cell names are already taken by other cells of the base
+       database.
+     - Serious
+     - Each cone input is mapped by its driver, which is a register found
+       by instance name (register names agree in both netlists apart from
+       the 34 new ones), a port or a clock gate, and never by net name.
+       Copied cells get names of their own (an ``eco2_`` prefix).
+     - Equivalence in the sign-off run of ``signoff/snare_ofr_eco2.toml``,
+       and ``+test=occluded +revision=eco2`` on the ECO 2 final netlist in
+       its gate-level runs.
+   * - E3
+     - Step 2 copies the fan-in cones of registers only. In the base
+       database the ports ``s_axi_rdata[14]`` and ``[15]`` are driven by the
+       buffers ``_72644_`` and ``_72645_`` from tie-low cells. In the patched
+       netlist an inverter drives each port from its new read-data flop, and
+       that inverter lies in no register's fan-in cone. The tied buffers
+       stay on the ports, keep their loads and are not swept, so an
+       OCC_COUNT of 16,384 or more reads with bits 14 and 15 at 0.
+     - Serious
+     - Step 2 also copies the fan-in cones of the output ports whose
+       function changed, and removes the two buffers and their tie cells.
+       The ECO 2 configuration no longer lists the two ports as constant
+       outputs.
+     - ``+test=occluded +revision=eco2`` on the ECO 2 final netlist with the
+       fully occluded 256 x 256 stripe included, which must read 65,535,
+       and equivalence of the outputs in the sign-off run of
+       ``signoff/snare_ofr_eco2.toml``.
+   * - E4
+     - The 34 flops that step 2 copies are ``DFFHQNx1`` cells of the patched
+       netlist, which have no SI or SE pin, and no step swaps them for a
+       scan flop before step 3 stitches them. Once swapped, the 32
+       ``stripe_clk`` flops join chain 1, which holds all 22 flops of that
+       branch in consecutive places, so chain 1 grows from 679 to 711 flops
+       and chain 15 from 285 to 287. Section 6.6 gives the base lengths
+       only.
+     - Serious
+     - Step 2 swaps each new flop for the SDFH of the same drive and
+       threshold, with SE on the ``scan_en`` network, as the scan stage
+       does. Section 10.2 gives ECO 2's chain lengths, and the integration
+       notes state them for the SoC's test program.
+     - The floorplan check's scan verdicts (no plain flop outside the reset
+       synchronizers, no scan flop off a chain) and the scan shift
+       simulation of ``make signoff``, both on the ECO 2 database, with
+       10,499 flops on the 16 chains (10,465 in the base).
+   * - E5
+     - Step 5 keeps the clock tree in the [frozen] table, and sign-off's
+       clock-tree item compares the tree's cells, places and sinks. ECO 2
+       must add 34 sinks, 32 on the two ``stripe_clk`` leaves, which drive
+       22 flops in the base, and 2 on the ``read_clk`` leaf. A correct ECO 2
+       therefore fails the frozen check.
+     - Serious
+     - ECO 2's [frozen] table lists the 34 new flops under ``except``, with
+       the requirement that new flops join existing leaves as the reason.
+       The ECO's own check shows that no clock cell was added, removed or
+       moved.
+     - The frozen check in the sign-off run of
+       ``signoff/snare_ofr_eco2.toml``, with the clock-tree cells unchanged
+       and the 34 listed flops as the only new sinks.
+   * - E6
+     - ECO 2 lengthens the base's slowest path family. The count and the
+       OCC_LAST load start at the ``out_ready`` port on the east edge, as
+       the vector counter of the configuration copy does, which was the
+       worst placed path of run P6 at 19.2 ps (``runs/first_placement.rst``).
+       In the patched netlist 12 gates lie between ``out_ready`` and
+       ``occluded_last[14]``, against 11 to ``row[11]`` and 9 to
+       ``column[7]``. The counter sits at least 115 um west of the output
+       register that drives ``vector_occluded``. The plan keeps a timing
+       reserve for ECO 1 only, and its procedure has no timing repair.
+     - Serious
+     - The occluded step (``count`` and ``vector_occluded``) and the stripe
+       end are registered, two more flops, so the adder and the OCC_LAST
+       load act one cycle later. A queued take in that cycle still clears
+       OCC_COUNT while OCC_LAST loads, under a separate condition. No read
+       accepted before edge m + 3 (interface section 6.4) returns DONE set,
+       so a read after DONE still returns the final count. Section 10.2 states the later load.
+     - Setup at SS of every ``occluded_count`` and ``occluded_last``
+       endpoint in the sign-off run of ``signoff/snare_ofr_eco2.toml``, at
+       0 ps or more, and ``+test=occluded +revision=eco2`` with queued
+       STARTs.
+   * - E7
+     - Finding S2 and section 10.2 take 256 x 256 as the largest stripe, but
+       HEIGHT_M1 allows 4,096 rows. A 256 x 4,096 stripe has 1,048,576
+       vectors and reads 65,535 from 65,535 occluded vectors on, which is
+       6.25% of the stripe, exactly as when every vector is occluded.
+     - Minor
+     - None in the design, since the requirement sets 16 bits. Section 10.2
+       and interface section 5.7 state that 65,535 means 65,535 or more and
+       that the count is exact below it, with 256 x 4,096 as the largest
+       stripe.
+     - ``+test=saturation +height=4096 +revision=eco2``, in which a fully
+       occluded 256 x 4,096 stripe reads 65,535 in both registers.
+   * - E8
+     - Section 10 disagrees with the patches in two places, and the
+       interface in one. Section 10.2 counts 32 new flops, but the patched
+       netlist has 34, because ``s_axi_rdata[14]`` and ``[15]`` become live
+       in the ``aclk`` domain (the base ties them, since bits 14 and 15 were
+       reserved in every register). Sections 10.2 and 10.3 keep free sites
+       by the register file and the output stage, but the counters join the
+       ``stripe_clk`` leaves of the configuration copy, at x = 90 to 96 um
+       in the base layout, while the output stage lies at x = 211 to
+       236 um. Interface section 5.1 puts every register in the ``aclk``
+       domain, while OCC_COUNT and OCC_LAST are core registers.
+     - Minor
+     - Section 10.2 counts 34 flops (32 on ``clk``, 2 on ``aclk``),
+       sections 10.2 and 10.3 keep free sites beside the configuration copy
+       and the read-data flops, and interface section 5.1 names the two
+       core registers.
+     - The 1% check of the ECO 2 revision, listing the added cells by unit
+       and place, and the placement check of the sign-off run of
+       ``signoff/snare_ofr_eco2.toml``.
 
 
 2 Verification notes

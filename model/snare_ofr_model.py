@@ -19,6 +19,11 @@ LUMA_SHIFT = 3
 OCCLUDED_COUNT_LIMIT = 65535
 ECO_NAMES = ("eco1", "eco2")
 
+# Register words of the map (byte address / 4)
+REGISTER_WORDS = (0x000, 0x001, 0x002, 0x003) + tuple(range(0x008, 0x010))
+OCC_COUNT_WORD = 0x010
+OCC_LAST_WORD = 0x011
+
 # Configuration latched at stripe start
 Config = namedtuple("Config", "width height alpha beta table parity_inject")
 
@@ -190,6 +195,15 @@ def half_total(weights):
     return (sum(weights) + 1) >> 1
 
 
+def vote_weights(weights, changes):
+    # ECO 1 counts the centre twice in every vote sum and in the total
+    if "eco1" not in changes:
+        return weights
+    doubled = list(weights)
+    doubled[CENTRE_TAP] = 2 * weights[CENTRE_TAP]
+    return doubled
+
+
 def weighted_median(values, weights, threshold):
     # Smallest value whose cumulative weight reaches the threshold
     cumulative = 0
@@ -287,10 +301,7 @@ def run_stripe(config, beats, eco=None):
             if parity_failed:
                 parity_error = 1
 
-            # Centre weight counted twice with ECO 1
-            if "eco1" in changes:
-                weights[CENTRE_TAP] *= 2
-
+            weights = vote_weights(weights, changes)
             threshold = half_total(weights)
             centre_u, centre_v = forward[centre_y][centre_x]
             centre_flag = flags[centre_y][centre_x]
@@ -317,10 +328,73 @@ def run_stripe(config, beats, eco=None):
     # Occluded-vector count of ECO 2
     occluded_count = None
     if "eco2" in changes:
-        occluded_total = sum(vector.occluded for vector in vectors)
-        occluded_count = min(occluded_total, OCCLUDED_COUNT_LIMIT)
+        counter = OccludedCounter(changes)
+        counter.run(vectors)
+        occluded_count = counter.last
 
     return StripeResult(vectors, parity_error, occluded_count)
+
+
+# ------------------------------------------------------------------------------
+# ECO 2 registers
+# ------------------------------------------------------------------------------
+
+class OccludedCounter:
+    # OCC_COUNT and OCC_LAST, moved by core events
+    def __init__(self, eco=None):
+        self.enabled = "eco2" in parse_eco(eco)
+        self.count = 0
+        self.last = 0
+        self.running = False
+
+    def take(self):
+        self.count = 0
+        self.running = True
+
+    def accept(self, vector, final=False):
+        # One vector accepted at the output, final for the stripe's last
+        if vector.occluded:
+            self.count = min(self.count + 1, OCCLUDED_COUNT_LIMIT)
+        if final:
+            self.last = self.count
+            self.running = False
+
+    def run(self, vectors):
+        self.take()
+        for index, vector in enumerate(vectors):
+            self.accept(vector, index == len(vectors) - 1)
+
+    def core_reset(self):
+        # Aborts the stripe, which then never loads OCC_LAST
+        self.count = 0
+        self.last = 0
+        self.running = False
+
+    def axi_reset(self):
+        pass
+
+    def write(self, address, data):
+        pass
+
+    def read(self, address):
+        word = (address >> 2) & 0x3FF
+        if not self.enabled:
+            return 0
+        if word == OCC_COUNT_WORD:
+            return self.count
+        if word == OCC_LAST_WORD:
+            return self.last
+        return 0
+
+
+def reads_zero(address, eco=None):
+    # Free addresses of the revision's map
+    word = (address >> 2) & 0x3FF
+    if word in REGISTER_WORDS:
+        return False
+    if "eco2" in parse_eco(eco) and word in (OCC_COUNT_WORD, OCC_LAST_WORD):
+        return False
+    return True
 
 
 # ------------------------------------------------------------------------------

@@ -520,7 +520,8 @@ def test_command_line(tmp_path):
 def test_committed_cases_match_generation(tmp_path):
     make_cases.main(["--out", str(tmp_path)])
     fresh = sorted(os.listdir(tmp_path))
-    committed = sorted(os.listdir(CASES_FOLDER))
+    committed = sorted(name for name in os.listdir(CASES_FOLDER)
+                       if os.path.isfile(os.path.join(CASES_FOLDER, name)))
     assert fresh == committed
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES_FOLDER, fresh,
                                                shallow=False)
@@ -532,7 +533,8 @@ def test_committed_cases_match_generation(tmp_path):
 
 def test_cases_size():
     total = sum(os.path.getsize(os.path.join(CASES_FOLDER, name))
-                for name in os.listdir(CASES_FOLDER))
+                for name in os.listdir(CASES_FOLDER)
+                if os.path.isfile(os.path.join(CASES_FOLDER, name)))
     assert total < 400_000
 
 

@@ -234,6 +234,11 @@ module snare_ofr_tb;
     int     error_limit     = 25;
     bit     verbose         = 0;
 
+    // Revision under test, from +revision: base, eco1 or eco2
+    string  revision       = "base";
+    bit     eco2_registers = 0;
+    string  case_folder    = "tests/cases";
+
     function automatic void report_error(string text);
         error_count++;
         if (error_count <= error_limit) begin
@@ -387,6 +392,114 @@ module snare_ofr_tb;
     end
 
     // -------------------------------------------------------------------------
+    // OCC_COUNT and OCC_LAST of ECO 2, expected after each clk edge
+    // -------------------------------------------------------------------------
+    localparam int OCC_HISTORY     = 64;
+    localparam int OCC_RESET_CLEAR = 7;    // rst_n low: both 0 from this clk edge
+
+    int unsigned occ_count        = 0;
+    int unsigned occ_last         = 0;
+    int unsigned occ_count_after  [OCC_HISTORY];
+    int unsigned occ_last_after   [OCC_HISTORY];
+    bit          occ_unsure_after [OCC_HISTORY];
+    longint      occ_armed_cycle  = 0;
+    bit          occ_take_armed   = 1;
+    bit          occ_ready_before = 0;
+    bit          occ_transfer     = 0;
+    bit          occ_flag         = 0;
+    bit          occ_final        = 0;
+    int          occ_takes        = 0;
+    int          occ_reads        = 0;
+
+    // Reads wait here until the edges around their acceptance are known
+    logic [11:0] occ_read_address [$];
+    logic [31:0] occ_read_value [$];
+    longint      occ_read_cycle [$];
+    string       occ_read_when [$];
+
+    function automatic bit occ_address(logic [11:0] address);
+        return address[11:2] == OCC_COUNT_ADDRESS[11:2] || address[11:2] == OCC_LAST_ADDRESS[11:2];
+    endfunction
+
+    task automatic occ_track();
+        int slot;
+        bit unsure;
+        unsure = 0;
+        if (!sampled_rst_n) begin
+            // Either value until the reset has reached the registers
+            occ_take_armed = 1;
+            if (core_reset_edges + 1 >= OCC_RESET_CLEAR) begin
+                occ_count = 0;
+                occ_last  = 0;
+            end else begin
+                unsure = 1;
+            end
+        end else begin
+            if (occ_transfer && occ_flag && occ_count < OCC_LIMIT) occ_count++;
+            if (occ_transfer && occ_final) occ_last = occ_count;
+            if (occ_armed_cycle != 0 && occ_armed_cycle < cycle) begin
+                occ_take_armed  = 1;
+                occ_armed_cycle = 0;
+            end
+
+            // The take is two edges before the first edge that can accept a beat
+            if (occ_take_armed && sampled_flow_ready && !occ_ready_before) begin
+                occ_take_armed = 0;
+                occ_takes++;
+                occ_count = 0;
+                occ_count_after[int'((cycle - 1) % OCC_HISTORY)] = 0;
+                occ_count_after[int'((cycle - 2) % OCC_HISTORY)] = 0;
+            end
+        end
+        occ_ready_before       = sampled_flow_ready;
+        slot                   = int'(cycle % OCC_HISTORY);
+        occ_count_after[slot]  = occ_count;
+        occ_last_after[slot]   = occ_last;
+        occ_unsure_after[slot] = unsure;
+
+        // A read accepted at edge a returns the value after edge a - 1, or
+        // when the value changes next to it, the one after a - 2 or a
+        while (occ_read_cycle.size() != 0 && occ_read_cycle[0] + 8 <= cycle) begin
+            logic [11:0] address;
+            logic [31:0] value;
+            longint      accepted;
+            string       when;
+            bit          match;
+            bit          either;
+            int unsigned nearest;
+            address  = occ_read_address.pop_front();
+            value    = occ_read_value.pop_front();
+            accepted = occ_read_cycle.pop_front();
+            when     = occ_read_when.pop_front();
+            match    = 0;
+            either   = 0;
+            for (longint moment = accepted - 2; moment <= accepted; moment++) begin
+                int unsigned expected;
+                slot     = int'(moment % OCC_HISTORY);
+                expected = (address[11:2] == OCC_COUNT_ADDRESS[11:2]) ? occ_count_after[slot] : occ_last_after[slot];
+                if (moment == accepted - 1) nearest = expected;
+                if (occ_unsure_after[slot]) either = 1;
+                if (value === 32'(expected)) match = 1;
+            end
+            occ_reads++;
+            if (verbose) $display("occ read %h at %0d: %0d (value after edge a - 1: %0d)", address, accepted, value, nearest);
+            if (!match && !either) begin
+                string name;
+                name = (address[11:2] == OCC_COUNT_ADDRESS[11:2]) ? "OCC_COUNT" : "OCC_LAST";
+                report_error($sformatf("%s: %s read at cycle %0d returns %0d, expected %0d", when, name, accepted, value, nearest));
+            end
+        end
+    endtask
+
+    task automatic occ_check_read(logic [11:0] address, logic [31:0] value, longint accepted, string when);
+        if (accepted < 0) return;
+        occ_read_address.push_back(address);
+        occ_read_value.push_back(value);
+        occ_read_cycle.push_back(accepted);
+        occ_read_when.push_back(when);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Flow source
     // -------------------------------------------------------------------------
     stripe  source_stripe [$];
@@ -412,6 +525,7 @@ module snare_ofr_tb;
         if (sampled_flow_valid && sampled_flow_ready) begin
             beats_accepted++;
             beat_stripe.accept_cycle[beat_index] = cycle;
+            if (beat_index == beat_stripe.beat_count() - 1) occ_armed_cycle = cycle;
             if (beat_index == 0) begin
                 beat_stripe.first_beat_cycle = cycle;
                 if (expect_stripe.size() != 0 && expect_stripe[0] != beat_stripe) begin
@@ -510,6 +624,7 @@ module snare_ofr_tb;
         stalled_data   = sampled_out_data;
 
         // Transfers in the cycles before a core reset closes the port are not judged
+        occ_transfer = 0;
         if (sampled_out_valid && sampled_out_ready && sampled_rst_n && core_reset_edges == 0) begin
             if (expect_stripe.size() == 0) begin
                 report_error($sformatf("unexpected vector %h", sampled_out_data));
@@ -518,6 +633,9 @@ module snare_ofr_tb;
                 int    index;
                 owner = expect_stripe.pop_front();
                 index = expect_index.pop_front();
+                occ_transfer = 1;
+                occ_flag     = owner.expected[index][1];
+                occ_final    = (index == owner.vector_count() - 1);
                 if (sampled_out_data !== owner.expected[index]) begin
                     report_error($sformatf("mismatch %s vector %0d (x %0d, y %0d): got u %0d v %0d occluded %b unfilled %b, expected u %0d v %0d occluded %b unfilled %b",
                                            owner.name, index, index % owner.width, index / owner.width,
@@ -533,6 +651,7 @@ module snare_ofr_tb;
                 if (recent_out.size() > 8) void'(recent_out.pop_front());
             end
         end
+        if (eco2_registers) occ_track();
         out_ready <= !sink_hold && int'(sink_random.range(0, 99)) < sink_ready_percent;
     end
 
@@ -751,6 +870,8 @@ module snare_ofr_tb;
         if (word == SIZE_ADDRESS) return shadow_size;
         if (word == THRESH_ADDRESS) return shadow_thresh;
         if (word >= WEIGHT_ADDRESS && word <= WEIGHT_ADDRESS + 12'h01C) return shadow_weight[(word - WEIGHT_ADDRESS) >> 2];
+        if (eco2_registers && word == OCC_COUNT_ADDRESS) return 32'(occ_count);
+        if (eco2_registers && word == OCC_LAST_ADDRESS) return 32'(occ_last);
         return 32'h0;
     endfunction
 
@@ -761,6 +882,13 @@ module snare_ofr_tb;
         addresses = '{CTRL_ADDRESS, SIZE_ADDRESS, THRESH_ADDRESS, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h040, 12'h044, 12'h048, 12'hFFC};
         for (int word = 0; word < 8; word++) addresses.push_back(WEIGHT_ADDRESS + 12'(4 * word));
         foreach (addresses[entry]) begin
+            if (eco2_registers && occ_address(addresses[entry])) begin
+                longint accepted;
+                axi_read(addresses[entry], value, accepted);
+                if (accepted < 0) report_error($sformatf("read of %h cut by aresetn", addresses[entry]));
+                occ_check_read(addresses[entry], value, accepted, when);
+                continue;
+            end
             read_register(addresses[entry], value);
             if (value !== shadow_read(addresses[entry])) begin
                 report_error($sformatf("%s: register %h reads %h, expected %h", when, addresses[entry], value, shadow_read(addresses[entry])));
@@ -1821,9 +1949,9 @@ module snare_ofr_tb;
         int    list;
         string line;
         string names [$];
-        list = $fopen("tests/cases/cases.list", "r");
+        list = $fopen({case_folder, "/cases.list"}, "r");
         if (list == 0) begin
-            report_error("tests/cases/cases.list is missing");
+            report_error({case_folder, "/cases.list is missing"});
             return;
         end
         while ($fgets(line, list) != 0) begin
@@ -1832,7 +1960,7 @@ module snare_ofr_tb;
             if ($sscanf(line, "%s", name) == 1) names.push_back(name);
         end
         $fclose(list);
-        if (names.size() == 0) report_error("tests/cases/cases.list names no case");
+        if (names.size() == 0) report_error({case_folder, "/cases.list names no case"});
         source_idle_percent = 10;
         sink_ready_percent  = 90;
         foreach (names[entry]) begin
@@ -1840,7 +1968,7 @@ module snare_ofr_tb;
             string       stem;
             int          width;
             int          height;
-            stem = {"tests/cases/", names[entry]};
+            stem = {case_folder, "/", names[entry]};
             foreach (case_config[index]) case_config[index] = '1;
             foreach (case_beats[index]) case_beats[index] = '1;
             foreach (case_expected[index]) case_expected[index] = '1;
@@ -1899,9 +2027,378 @@ module snare_ofr_tb;
                 end
             end
             run_stripe(owner);
+            if (eco2_registers) begin
+                expect_occ(OCC_LAST_ADDRESS, int'(case_config[40]), $sformatf("case %s", names[entry]));
+                expect_occ(OCC_COUNT_ADDRESS, int'(case_config[40]), $sformatf("case %s", names[entry]));
+            end
             clear_sticky();
         end
         $display("cases: %0d run, %0d vectors where the two models differ", names.size(), model_disagreements);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run 11: doubled centre weight (ECO 1)
+    // -------------------------------------------------------------------------
+
+    // Targets on the pixel itself with exact backward vectors, so no vector
+    // is occluded, and a table chosen by kind
+    function automatic stripe centre_stripe(int width, int height, int kind);
+        stripe made;
+        made       = new_stripe(width, height, $sformatf("centre%0d", kind));
+        made.alpha = int'(draw(0, 255));
+        made.beta  = int'(draw(0, 3000));
+        foreach (made.weight_table[index]) begin
+            case (kind)
+                0: made.weight_table[index] = 6'd63;
+                1: made.weight_table[index] = (index == 0) ? 6'd63 : 6'(draw(0, 4) < 2 ? 0 : draw(1, 30));
+                2: made.weight_table[index] = (index == 0) ? 6'd5 : 6'(draw(4, 20));
+                default: made.weight_table[index] = 6'(draw(0, 63));
+            endcase
+        end
+        foreach (made.forward_u[index]) begin
+            made.forward_u[index]  = signed_range(-8, 7);
+            made.forward_v[index]  = signed_range(-8, 7);
+            made.backward_u[index] = -made.forward_u[index];
+            made.backward_v[index] = -made.forward_v[index];
+            made.luma[index]       = int'(draw(0, 255));
+        end
+        made.finish();
+        return made;
+    endfunction
+
+    task automatic test_centre();
+        int shapes [$];
+        int changed_total;
+        // Width, height, table kind: every tap at 63 (totals of 1,575 and
+        // 1,638), a heavy centre, a light centre, random tables, and edges
+        shapes = '{20, 10, 0,  256, 5, 0,  24, 12, 1,  16, 8, 2,  12, 6, 3,
+                   5, 5, 0,  2, 1, 1,  3, 3, 1,  1, 7, 2,  4, 2, 3};
+        changed_total = 0;
+        for (int entry = 0; entry < shapes.size(); entry += 3) begin
+            stripe owner;
+            int    changed;
+            owner               = centre_stripe(shapes[entry], shapes[entry + 1], shapes[entry + 2]);
+            changed             = owner.centre_changes();
+            changed_total      += changed;
+            source_idle_percent = int'(draw(0, 40));
+            sink_ready_percent  = int'(draw(50, 100));
+            run_stripe(owner);
+            $display("centre: %s, %0d of %0d vectors change with the centre doubled", owner.name, changed, owner.vector_count());
+        end
+        if (changed_total < 200) report_error($sformatf("centre stripes: only %0d vectors depend on the centre weight", changed_total));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run 12: occluded-vector registers (ECO 2), free addresses otherwise
+    // -------------------------------------------------------------------------
+
+    // A read of OCC_COUNT or OCC_LAST, judged by the tracker in ECO 2 and
+    // against 0 in the other revisions
+    task automatic read_occ(logic [11:0] address, output logic [31:0] value, input string when, input bit immediate = 0);
+        longint accepted;
+        axi_read(address, value, accepted, immediate);
+        if (accepted < 0) begin
+            report_error($sformatf("%s: read of %h cut by aresetn", when, address));
+        end else if (eco2_registers) begin
+            occ_check_read(address, value, accepted, when);
+        end else if (value !== 32'h0) begin
+            report_error($sformatf("%s: free address %h reads %h in revision %s", when, address, value, revision));
+        end
+    endtask
+
+    // An exact value, where nothing can change it during the read
+    task automatic expect_occ(logic [11:0] address, int expected, string when, bit immediate = 0);
+        logic [31:0] value;
+        read_occ(address, value, when, immediate);
+        if (eco2_registers && value !== 32'(expected)) begin
+            report_error($sformatf("%s: %h reads %0d, expected %0d", when, address, value, expected));
+        end
+    endtask
+
+    // Every word without a register reads 0
+    task automatic sweep_free_addresses(string when);
+        int free_words;
+        free_words = 0;
+        for (int word = 0; word < 1024; word++) begin
+            logic [31:0] value;
+            if (word <= 3 || (word >= 8 && word <= 15)) continue;
+            if (eco2_registers && (word == 16 || word == 17)) continue;
+            read_register(12'(4 * word + int'(draw(0, 3))), value);
+            free_words++;
+            if (value !== 32'h0) report_error($sformatf("%s: free word %h reads %h", when, 12'(4 * word), value));
+        end
+        if (free_words != (eco2_registers ? 1010 : 1012)) report_error($sformatf("%0d free words read", free_words));
+    endtask
+
+    // Random stripe with a share of vectors aimed outside it
+    function automatic stripe occ_stripe(int width, int height, int percent, string name);
+        stripe made;
+        made = new_stripe(width, height, name);
+        made.randomize_config();
+        made.randomize_fields();
+        foreach (made.forward_u[index]) begin
+            if (int'(draw(0, 99)) < percent) made.forward_u[index] = 32767;
+        end
+        made.finish();
+        return made;
+    endfunction
+
+    // Every vector aimed outside the stripe
+    function automatic stripe saturation_stripe(int width, int height);
+        stripe made;
+        made = new_stripe(width, height, "saturation");
+        foreach (made.forward_u[index]) begin
+            made.forward_u[index]  = 32767;
+            made.forward_v[index]  = signed_range(-100, 100);
+            made.backward_u[index] = signed_range(-100, 100);
+            made.backward_v[index] = signed_range(-100, 100);
+            made.luma[index]       = int'(draw(0, 255));
+        end
+        made.finish();
+        return made;
+    endfunction
+
+    // Poll STATUS with back-to-back reads until (value & care) == expected
+    task automatic wait_status(logic [3:0] expected, logic [3:0] care, string when);
+        logic [31:0] value;
+        longint      accepted;
+        for (int attempt = 0; attempt < 20; attempt++) begin
+            axi_read(STATUS_ADDRESS, value, accepted, 1);
+            if ((value[3:0] & care) == expected) return;
+        end
+        report_error($sformatf("%s: STATUS reads %h", when, value));
+    endtask
+
+    task automatic wait_output(stripe owner, int extra);
+        longint limit;
+        limit = cycle + 20000;
+        while (owner.first_out_cycle < 0 && cycle < limit) @(posedge clk);
+        if (owner.first_out_cycle < 0) report_error($sformatf("stripe %s gave no vector", owner.name));
+        repeat (extra) @(posedge clk);
+    endtask
+
+    // Reads of both registers at random times until the stripe's last vector
+    task automatic read_during(stripe owner, int gap, string when, output int partial);
+        logic [31:0] value;
+        longint      limit;
+        partial = 0;
+        limit   = cycle + 40 * longint'(owner.beat_count() + owner.vector_count()) + 4000;
+        while (owner.last_out_cycle < 0 && cycle < limit) begin
+            read_occ(OCC_COUNT_ADDRESS, value, when);
+            if (value > 0 && value < 32'(owner.occluded_count())) partial++;
+            read_occ(OCC_LAST_ADDRESS, value, when);
+            repeat (int'(draw(0, gap))) @(posedge clk);
+        end
+    endtask
+
+    task automatic test_occluded();
+        stripe       first;
+        stripe       second;
+        stripe       third;
+        stripe       fourth;
+        stripe       fifth;
+        stripe       aborted;
+        stripe       after_reset;
+        stripe       axi_reset;
+        stripe       ending;
+        logic [31:0] value;
+        longint      limit;
+        int          partial;
+        int          full_stripe;
+
+        watchdog_cycles     = 3000000;
+        source_idle_percent = 10;
+        sink_ready_percent  = 80;
+
+        // Reset values, every free address
+        expect_occ(OCC_COUNT_ADDRESS, 0, "OCC_COUNT after reset");
+        expect_occ(OCC_LAST_ADDRESS, 0, "OCC_LAST after reset");
+        sweep_free_addresses("after reset");
+        full_stripe = 1;
+
+        // One stripe: OCC_LAST in the first read after DONE is seen, OCC_COUNT held
+        first = occ_stripe(12, 6, 40, "occ_first");
+        launch(first);
+        wait_stripe(first, 0);
+        wait_status(4'b0010, 4'b0011, "DONE after occ_first");
+        expect_occ(OCC_LAST_ADDRESS, first.occluded_count(), "first read after DONE", 1);
+        expect_occ(OCC_COUNT_ADDRESS, first.occluded_count(), "OCC_COUNT after the stripe");
+        check_status(4'b0010, 4'b1111, "after occ_first");
+        clear_sticky();
+
+        // Writes to both are ignored
+        for (int trial = 0; trial < 6; trial++) begin
+            write_register((trial % 2 == 0) ? OCC_COUNT_ADDRESS : OCC_LAST_ADDRESS, draw_word(), 4'(draw(1, 15)));
+        end
+        expect_occ(OCC_COUNT_ADDRESS, first.occluded_count(), "OCC_COUNT after writes");
+        expect_occ(OCC_LAST_ADDRESS, first.occluded_count(), "OCC_LAST after writes");
+
+        // Reads during a stripe
+        second = occ_stripe(20, 8, 30, "occ_second");
+        launch(second);
+        wait_started(second);
+        read_during(second, 40, "during occ_second", partial);
+        if (eco2_registers && partial < 3) report_error($sformatf("only %0d reads during occ_second saw a partial count", partial));
+        wait_stripe(second);
+        expect_occ(OCC_LAST_ADDRESS, second.occluded_count(), "OCC_LAST after occ_second");
+
+        // The take clears OCC_COUNT and keeps OCC_LAST
+        third = occ_stripe(16, 5, 50, "occ_third");
+        repeat (50) @(posedge clk);
+        expect_occ(OCC_COUNT_ADDRESS, second.occluded_count(), "OCC_COUNT idle before the take");
+        configure(third);
+        queue_stripe(third);
+        write_start();
+        wait_status(4'b0001, 4'b1001, "take of occ_third");
+        expect_occ(OCC_COUNT_ADDRESS, 0, "OCC_COUNT in the first read after the take is seen", 1);
+        expect_occ(OCC_LAST_ADDRESS, second.occluded_count(), "OCC_LAST after the take");
+        if (third.first_out_cycle >= 0) report_error("occ_third gave a vector before the reads after its take");
+        wait_stripe(third);
+
+        // Back to back: OCC_LAST of a stripe read after the next one has started
+        fourth = occ_stripe(10, 4, 60, "occ_fourth");
+        fifth  = occ_stripe(14, 3, 20, "occ_fifth");
+        if (eco2_registers && (fourth.occluded_count() == third.occluded_count() || fifth.occluded_count() == fourth.occluded_count())) begin
+            report_error("back-to-back stripes with equal counts cannot show which one OCC_LAST holds");
+        end
+        launch(fourth);
+        wait_started(fourth);
+        configure(fifth);
+        queue_stripe(fifth);
+        write_start();
+        limit = cycle + 20000;
+        while (fifth.first_beat_cycle < 0 && cycle < limit) begin
+            read_occ(OCC_LAST_ADDRESS, value, "OCC_LAST around the end of occ_fourth");
+            read_occ(OCC_COUNT_ADDRESS, value, "OCC_COUNT around the end of occ_fourth");
+        end
+        wait_stripe(fourth, 0);
+        expect_occ(OCC_LAST_ADDRESS, fourth.occluded_count(), "OCC_LAST of occ_fourth while occ_fifth runs");
+        read_during(fifth, 20, "during occ_fifth", partial);
+        wait_stripe(fifth);
+        expect_occ(OCC_LAST_ADDRESS, fifth.occluded_count(), "OCC_LAST after occ_fifth");
+        expect_occ(OCC_COUNT_ADDRESS, fifth.occluded_count(), "OCC_COUNT after occ_fifth");
+        clear_sticky();
+
+        // Core reset alone in mid-stripe, reads during it and in the first cycle after it
+        aborted = occ_stripe(16, 6, 40, "occ_aborted");
+        launch(aborted);
+        wait_started(aborted);
+        wait_output(aborted, 80);
+        read_occ(OCC_COUNT_ADDRESS, value, "OCC_COUNT before the core reset");
+        @(posedge aclk);
+        rst_n_level = 1'b0;
+        repeat (6) @(posedge clk);
+        source_flush = 1;
+        expect_stripe.delete();
+        expect_index.delete();
+        repeat (4) @(posedge clk);
+        expect_occ(OCC_COUNT_ADDRESS, 0, "OCC_COUNT during the core reset");
+        expect_occ(OCC_LAST_ADDRESS, 0, "OCC_LAST during the core reset");
+        rst_n_level = 1'b1;
+        expect_occ(OCC_COUNT_ADDRESS, 0, "OCC_COUNT in the first cycle after the core reset", 1);
+        expect_occ(OCC_LAST_ADDRESS, 0, "OCC_LAST after the core reset", 1);
+        check_status(4'b0000, 4'b1001, "after the core reset");
+
+        // The aborted stripe never loads OCC_LAST
+        after_reset = occ_stripe(8, 5, 50, "occ_after_core_reset");
+        launch(after_reset);
+        wait_started(after_reset);
+        read_during(after_reset, 30, "during the stripe after the core reset", partial);
+        wait_stripe(after_reset);
+        expect_occ(OCC_LAST_ADDRESS, after_reset.occluded_count(), "OCC_LAST after the stripe after the core reset");
+        clear_sticky();
+
+        // AXI reset alone in mid-stripe, then reads offered from its release
+        axi_reset = occ_stripe(24, 6, 30, "occ_axi_reset");
+        launch(axi_reset);
+        wait_started(axi_reset);
+        wait_output(axi_reset, 100);
+        pulse_axi_reset(4);
+        shadow_reset();
+        read_occ(OCC_COUNT_ADDRESS, value, "OCC_COUNT offered from the release of aresetn", 1);
+        expect_occ(OCC_LAST_ADDRESS, after_reset.occluded_count(), "OCC_LAST after the AXI reset", 1);
+        if (axi_reset.last_out_cycle >= 0) report_error("occ_axi_reset ended before the reads after the AXI reset");
+        wait_stripe(axi_reset);
+        expect_occ(OCC_LAST_ADDRESS, axi_reset.occluded_count(), "OCC_LAST after occ_axi_reset");
+        clear_sticky();
+
+        // A stripe that ends during the AXI reset still loads OCC_LAST
+        ending    = occ_stripe(3, 2, 100, "occ_end_in_axi_reset");
+        sink_hold = 1;
+        launch(ending);
+        while (ending.accept_cycle[ending.beat_count() - 1] < 0) @(posedge clk);
+        repeat (150) @(posedge clk);
+        @(posedge aclk);
+        aresetn_level = 1'b0;
+        repeat (4) @(posedge aclk);
+        sink_hold = 0;
+        limit = cycle + 1000;
+        while (ending.last_out_cycle < 0 && cycle < limit) @(posedge clk);
+        if (ending.last_out_cycle < 0) report_error("occ_end_in_axi_reset did not end during the AXI reset");
+        repeat (2) @(posedge aclk);
+        aresetn_level = 1'b1;
+        shadow_reset();
+        expect_occ(OCC_LAST_ADDRESS, ending.occluded_count(), "OCC_LAST of a stripe that ended during the AXI reset", 1);
+        expect_occ(OCC_COUNT_ADDRESS, ending.occluded_count(), "OCC_COUNT of a stripe that ended during the AXI reset");
+        check_status(4'b0000, 4'b1111, "end during the AXI reset not recorded");
+
+        // 256 x 256 with every vector occluded: 65,535 in both, never 0.
+        // +full=0 leaves it out of runs that are too slow for its 430,000
+        // cycles, such as those on a netlist.
+        void'($value$plusargs("full=%d", full_stripe));
+        if (!full_stripe) begin
+            $display("occluded: 256 x 256 stripe left out by +full=0");
+        end else begin
+            run_full_stripe();
+        end
+
+        sweep_free_addresses("after the stripes");
+        $display("occluded: revision %s, %0d reads judged by the tracker, %0d takes seen", revision, occ_reads, occ_takes);
+    endtask
+
+    task automatic run_full_stripe();
+        stripe full;
+        stripe after_full;
+        int    partial;
+        full                = saturation_stripe(256, 256);
+        source_idle_percent = 0;
+        sink_ready_percent  = 100;
+        launch(full);
+        wait_started(full);
+        read_during(full, 4000, "during the full stripe", partial);
+        wait_stripe(full);
+        expect_occ(OCC_LAST_ADDRESS, OCC_LIMIT, "OCC_LAST after 65,536 occluded vectors");
+        expect_occ(OCC_COUNT_ADDRESS, OCC_LIMIT, "OCC_COUNT after 65,536 occluded vectors");
+
+        // The next take clears the saturated count
+        after_full = occ_stripe(6, 3, 30, "occ_after_full");
+        launch(after_full);
+        wait_status(4'b0001, 4'b1001, "take of occ_after_full");
+        expect_occ(OCC_COUNT_ADDRESS, 0, "OCC_COUNT after the take that follows saturation", 1);
+        expect_occ(OCC_LAST_ADDRESS, OCC_LIMIT, "OCC_LAST after the take that follows saturation");
+        wait_stripe(after_full);
+        expect_occ(OCC_LAST_ADDRESS, after_full.occluded_count(), "OCC_LAST after occ_after_full");
+        clear_sticky();
+    endtask
+
+    // The largest stripe, 256 x +height (default 4,096), every vector occluded
+    task automatic test_saturation();
+        stripe owner;
+        int    height;
+        int    partial;
+        height = 4096;
+        void'($value$plusargs("height=%d", height));
+        watchdog_cycles     = 8 * 256 * longint'(height + 9) + 200000;
+        source_idle_percent = 0;
+        sink_ready_percent  = 100;
+        owner = saturation_stripe(256, height);
+        launch(owner);
+        wait_started(owner);
+        read_during(owner, 20000, "during the largest stripe", partial);
+        wait_stripe(owner);
+        expect_occ(OCC_LAST_ADDRESS, OCC_LIMIT, $sformatf("OCC_LAST after %0d occluded vectors", owner.vector_count()));
+        expect_occ(OCC_COUNT_ADDRESS, OCC_LIMIT, $sformatf("OCC_COUNT after %0d occluded vectors", owner.vector_count()));
+        $display("saturation: 256 x %0d, %0d reads judged by the tracker", height, occ_reads);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1912,6 +2409,19 @@ module snare_ofr_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("error_limit=%d", error_limit));
         verbose = $test$plusargs("verbose");
+
+        // Revision and its expectations
+        void'($value$plusargs("revision=%s", revision));
+        case (revision)
+            "base": ;
+            "eco1": begin
+                centre_factor = 2;
+                case_folder   = "tests/cases/eco1";
+            end
+            "eco2": eco2_registers = 1;
+            default: report_error($sformatf("unknown revision %s", revision));
+        endcase
+        void'($value$plusargs("cases=%s", case_folder));
 
         // Streams from +seed, or seed 1 without it
         seed = 1;
@@ -1933,23 +2443,27 @@ module snare_ofr_tb;
         repeat (6) @(posedge aclk);
 
         case (test_name)
-            "workload":  test_workload();
-            "stalls":    test_stalls();
-            "extremes":  test_extremes();
-            "targets":   test_targets();
-            "parity":    test_parity();
-            "registers": test_registers();
-            "resets":    test_resets();
-            "start":     test_start();
-            "latency":   test_latency();
-            "cases":     test_cases();
-            default:     report_error($sformatf("unknown test %s", test_name));
+            "workload":   test_workload();
+            "stalls":     test_stalls();
+            "extremes":   test_extremes();
+            "targets":    test_targets();
+            "parity":     test_parity();
+            "registers":  test_registers();
+            "resets":     test_resets();
+            "start":      test_start();
+            "latency":    test_latency();
+            "cases":      test_cases();
+            "centre":     test_centre();
+            "occluded":   test_occluded();
+            "saturation": test_saturation();
+            default:      report_error($sformatf("unknown test %s", test_name));
         endcase
 
         // Nothing left over
         repeat (100) @(posedge clk);
         if (expect_stripe.size() != 0) report_error($sformatf("%0d expected vectors never came", expect_stripe.size()));
         if (source_stripe.size() != 0) report_error($sformatf("%0d beats never taken", source_stripe.size()));
+        if (occ_read_cycle.size() != 0) report_error($sformatf("%0d OCC reads never judged", occ_read_cycle.size()));
         $display("test %s: %0d vectors checked in %0d cycles", test_name, vectors_taken, cycle);
         finish_run();
     end

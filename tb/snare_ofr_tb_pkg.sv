@@ -15,6 +15,11 @@ package snare_ofr_tb_pkg;
     localparam logic [31:0] SIZE_RESET   = 32'h000F_00FF;
     localparam logic [31:0] THRESH_RESET = 32'h0080_0003;
 
+    // Registers of the ECO 2 revision, free in the others
+    localparam logic [11:0] OCC_COUNT_ADDRESS = 12'h040;
+    localparam logic [11:0] OCC_LAST_ADDRESS  = 12'h044;
+    localparam int          OCC_LIMIT         = 65535;
+
     // STATUS bits
     localparam int BUSY_BIT          = 0;
     localparam int DONE_BIT          = 1;
@@ -22,6 +27,10 @@ package snare_ofr_tb_pkg;
     localparam int START_PENDING_BIT = 3;
 
     localparam int REACH_ROWS = 7;
+    localparam int CENTRE_TAP = 12;
+
+    // Weight of the centre in the vote sums and the total: 2 with ECO 1
+    int centre_factor = 1;
 
     // -------------------------------------------------------------------------
     // Random streams
@@ -330,6 +339,7 @@ package snare_ofr_tb_pkg;
                             weight[tap] = int'(weight_table[absolute(luma[y * width + x] - luma[centre]) >> 3]);
                         end
                     end
+                    if (tap == CENTRE_TAP) weight[tap] = centre_factor * weight[tap];
                     total += weight[tap];
                 end
             end
@@ -355,6 +365,33 @@ package snare_ofr_tb_pkg;
             best_u = best_u ^ 32'h8000;
             best_v = best_v ^ 32'h8000;
             return {16'(best_u), 16'(best_v), occluded[centre], 1'b0};
+        endfunction
+
+        // Occluded vectors, as OCC_LAST holds them
+        function int occluded_count();
+            int count;
+            count = 0;
+            foreach (expected[index]) count += int'(expected[index][1]);
+            return (count > OCC_LIMIT) ? OCC_LIMIT : count;
+        endfunction
+
+        // Vectors that the centre factor changes
+        function int centre_changes();
+            int saved;
+            int changed;
+            saved   = centre_factor;
+            changed = 0;
+            for (int index = 0; index < vector_count(); index++) begin
+                logic [33:0] once;
+                logic [33:0] twice;
+                centre_factor = 1;
+                once          = window_result(index % width, index / width);
+                centre_factor = 2;
+                twice         = window_result(index % width, index / width);
+                if (once !== twice) changed++;
+            end
+            centre_factor = saved;
+            return changed;
         endfunction
 
         // Flags, beats and expected vectors
