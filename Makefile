@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/co
 PDN_INPUTS       = $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl
 SCAN_INPUTS      = $(BUILD)/3_pdn.odb flow/scripts/scan_replace.tcl flow/scripts/common.tcl
 PLACE_INPUTS     = $(BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-                   flow/scripts/common.tcl constraints/func.sdc constraints/common.sdc
+                   flow/scripts/common.tcl flow/scripts/reports.tcl constraints/func.sdc constraints/common.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -114,6 +114,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/place
 
 # ---------------------------------------------------------------- later stages
 include $(ROOT)/flow/backend.mk
+include $(ROOT)/eco/eco.mk
 include $(ROOT)/signoff/checks/checks.mk
 
 # ---------------------------------------------------------------- checks
@@ -159,7 +160,7 @@ clean:
 # can add --record after a change that moves the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt
 	status=0; \
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROOT)/build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -1112,3 +1112,42 @@ more words of the read multiplexer, well inside 1% of instances. The free
 addresses of the base read as 0, and the region around the register file and
 output stage keeps free sites.
 In the base revision, 0x040 and 0x044 read 0.
+
+10.3 Procedure
+--------------
+
+Each revision starts from the base's final database and is made by one
+script, so the base is rebuilt unchanged by ``make`` and each revision is
+rebuilt from it. The steps are the same for both changes.
+
+1. ``make`` copies ``rtl/`` to ``build/snare_ofr_eco1/rtl/`` (or ``_eco2``),
+   applies ``eco/eco1.patch`` (or ``eco2.patch``) and synthesizes the copy
+   with the base's synthesis settings. That netlist is the revision's
+   ``files.synth``, against which sign-off proves equivalence.
+2. The edit is made on the database. ECO 1 moves the load pins of each
+   ``vote_sum`` centre bit to the net of the bit below it, and the pins of bit
+   0 to a tie-low cell, using the centre-port pin lists of the ``vote_sum``
+   module in the synthesized netlist (the module keeps its boundary, so its
+   cell names are those of the database). It adds no logic cell. ECO 2
+   copies the fan-in cones of the registers whose function changed (new
+   registers and the read-data registers of the AXI port) from the patched
+   netlist into the database, and sweeps the base gates that are left
+   without loads.
+3. New cells are placed on free sites beside their loads, the register file
+   and the output stage, with every other cell locked. No clock buffer is
+   added. New flops join the nearest leaf of their own gated branch, and are
+   stitched into the chain of their domain that passes nearest, between two
+   of its flops on the same leaf, so that the chain gains no hop between
+   leaves.
+4. The nets whose pins changed or moved lose their wires, and the global and
+   detailed routers route them again incrementally, with the parasitics of
+   the base's extraction for every other net. Fill is placed again.
+5. The revision is judged by sign-off with the base's limits, a [frozen]
+   table against the base's final database (ports, pins, pin order, outline,
+   clock tree), an own comparison of the supply shapes, and an own check of
+   the 1% budget of instances added or moved, counted against the base's
+   placed standard cells without taps and fill.
+
+The centre-bit paths of ECO 1 were constant in the base and are timed for
+the first time in the revision. The decision loop's slack at SS on the
+base's extraction (``make loop-report``) is the margin that ECO 1 may use.

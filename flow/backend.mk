@@ -3,7 +3,7 @@
 # Clock trees, routing, finish, GDS and hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco finish gds views loop-report
 
 # ---------------------------------------------------------------- corners
 # The platform's WC and BC Liberty lists in the three Vt flavours; the SRAM
@@ -23,16 +23,24 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(call corner_libs,SS)
 export FAST_LIB_FILES = $(call corner_libs,FF)
 
-BACKEND_SCRIPTS = flow/scripts/corners.tcl constraints/func.sdc constraints/common.sdc
+BACKEND_SCRIPTS = flow/scripts/corners.tcl flow/scripts/reports.tcl constraints/func.sdc constraints/common.sdc
+
+# Clock-pin slew of a stage's database at TT, where sign-off limits it:
+# database, tag and, for a routed database, its SPEF
+clock_slew = cd $(ROOT) && PROJECT_ROOT=$(ROOT) CHECK_MODE=func CHECK_CORNER=typical \
+             CHECK_ODB=$(1) SLEW_TAG=$(2) $(if $(3),CHECK_SPEF=$(3)) \
+             openroad -exit -no_splash -threads $(THREADS) flow/scripts/clock_slew.tcl
 
 # ---------------------------------------------------------------- clock trees
 cts: $(BUILD)/6_cts.odb
 
 $(STAMPS)/cts: FORCE | $(BUILD)/5_place.odb
-	@$(STAMP) $@ $(BUILD)/5_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt flow/scripts/cts.tcl \
+	    flow/scripts/scan_order.tcl flow/scripts/clock_slew.tcl $(BACKEND_SCRIPTS)
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(STAGE) $(ROOT)/flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/6_cts.log
+	$(call clock_slew,$@,CTS) 2>&1 | grep '^CTS clock-pin slew' | tee -a $(BUILD)/6_cts.log
 
 # ---------------------------------------------------------------- routing
 route: $(BUILD)/8_route.odb
@@ -50,12 +58,18 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(STAGE) $(ROOT)/flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
 
 # ---------------------------------------------------------------- ECO
-# Port buffers, clock-pin slew and the last hold misses, repaired on the
-# routed database and routed again where they changed
+# One repair round on the routed database's extraction: unchanged cells stay
+# locked, and only the nets whose pins changed or moved are routed again
 eco: $(BUILD)/8_eco.odb
 
-$(STAMPS)/eco: FORCE | $(BUILD)/8_route.odb
-	@$(STAMP) $@ $(BUILD)/8_route.odb flow/scripts/eco.tcl $(BACKEND_SCRIPTS)
+$(STAMPS)/extract: FORCE | $(BUILD)/8_route.odb
+	@$(STAMP) $@ $(BUILD)/8_route.odb flow/scripts/extract.tcl
+
+$(BUILD)/8_route.spef: $(STAMPS)/extract
+	$(STAGE) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
+
+$(STAMPS)/eco: FORCE | $(BUILD)/8_route.spef
+	@$(STAMP) $@ $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/scripts/eco.tcl $(BACKEND_SCRIPTS)
 
 $(BUILD)/8_eco.odb: $(STAMPS)/eco
 	$(STAGE) $(ROOT)/flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
@@ -69,6 +83,8 @@ $(STAMPS)/finish: FORCE | $(BUILD)/8_eco.odb
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(STAGE) $(ROOT)/flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
+	$(call clock_slew,$@,FINISH,$(BUILD)/6_final_typical.spef) 2>&1 \
+	    | grep '^FINISH clock-pin slew' | tee -a $(BUILD)/6_final.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(BUILD)/6_final.def $@ $(LEF_FILES)
@@ -130,3 +146,16 @@ $(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.odb
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# ---------------------------------------------------------------- decision loop
+# Setup slack of every engine's decision loop at SS on the final extraction,
+# against the reserve that the centre-weight change needs
+loop-report: $(BUILD)/reports/decision_loop.rpt
+
+$(BUILD)/reports/decision_loop.rpt: $(BUILD)/6_final.odb flow/scripts/report_loop.tcl
+	mkdir -p $(dir $@)
+	cd $(ROOT) && PROJECT_ROOT=$(ROOT) CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_slow.spef \
+	    CHECK_MODE=func CHECK_CORNER=slow openroad -exit -no_splash -threads $(THREADS) \
+	    flow/scripts/report_loop.tcl 2>&1 | grep '^LOOP' > $@.tmp
+	mv $@.tmp $@
+	cat $@

@@ -62,3 +62,8 @@ output_ns = [0.0, 0.455]
 [[goal]]
 figure = "bench_cycles_per_vector"
 max    = 8.3
+
+# outline of the frozen netlist at 46% starting utilization (238.6 x 159.0 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 37950

@@ -50,3 +50,5 @@ proc set_dont_use_cells {} {
         set_dont_use [get_lib_cells */$pattern]
     }
 }
+
+source [file join $::env(PROJECT_ROOT) flow scripts reports.tcl]

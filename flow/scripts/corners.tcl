@@ -20,6 +20,8 @@ foreach corner $corners {
 }
 
 # ---------------------------------------------------------------- helpers
+source [file join $project_root flow scripts reports.tcl]
+
 proc open_stage {name} {
     global build_dir platform_dir sdc_file
     read_db [file join $build_dir $name.odb]

@@ -55,6 +55,10 @@ puts "CTS [llength $sram_pins] SRAM clock pins set aside"
 # ---------------------------------------------------------------- trees
 repair_clock_inverters
 
+# The tree builder chooses its own clusters (20 to 30 sinks within 50 um in
+# the large gated branches). Explicit clusters of 12 or 16 sinks within
+# 20 um added an H-tree level below them, took the latest sink to 478 ps at
+# SS and the port registers 64 to 73 ps from the mean, against 45.5 ps
 clock_tree_synthesis \
     -root_buf $clock_buffer \
     -buf_list $clock_buffer \
@@ -62,6 +66,207 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 puts "CTS trees built after [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------- leaf split
+# The tree builder clusters the sinks of a net only from 200 sinks up, so
+# the ungated clk_regs net (199 sinks) hung 25 registers over 24 x 21 um on
+# one H-tree buffer, and the clock gates hang on leaves of up to 168 um.
+# Those gave 72.5 and 73.5 ps of clock-pin slew at TT after routing (runs
+# S2 and R1). The lanes' leaves of 18 to 21 sinks within 22 um stayed at
+# 55 ps or less after routing, but estimated 56 ps at TT after the tree, too
+# close to the bar (specification, section 7.6). Every leaf of registers or
+# clock gates over cluster_size sinks or cluster_diameter um is split by
+# bisection. Each part but the one nearest the driver gets a copy of the
+# driver at its centre, fed from the driver's own input, so that the tree
+# keeps its depth, and a driver farther than cluster_diameter from its own
+# part moves to it.
+set cluster_size     16
+set cluster_diameter 22
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm $x $y]
+}
+
+proc bisect {points size diameter} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && max($dx, $dy) <= $diameter * 1000} {
+        return [list $points]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+                   [bisect [lrange $sorted $half end] $size $diameter]]
+}
+
+set split_nets 0
+set split_buffers 0
+set moved_drivers 0
+foreach net [$block getNets] {
+    set driver NULL
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [pin_point $iterm]
+        } else {
+            incr other
+        }
+    }
+    if {$driver eq "NULL" || $other || ![llength $sinks]} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set groups [bisect $sinks $cluster_size $cluster_diameter]
+
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    set best 1e18
+    set index 0
+    foreach group $groups {
+        set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $index
+            set near_x $cx
+            set near_y $cy
+        }
+        incr index
+    }
+    if {[llength $groups] < 2 && $best <= $cluster_diameter * 1000} continue
+    if {$best > $cluster_diameter * 1000} {
+        $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+        incr moved_drivers
+    }
+
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+        error "leaf split: [$driver getName] has no input net"
+    }
+    set index 0
+    foreach group $groups {
+        if {$index == $nearest} {
+            incr index
+            continue
+        }
+        set name "clkleaf_split_$split_buffers"
+        make_instance $name [[$driver getMaster] getName]
+        odb::dbNet_create $block $name
+        connect_pin [get_nets [$input_net getName]] [get_pins $name/A]
+        connect_pin [get_nets $name] [get_pins $name/Y]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+            disconnect_pin [get_nets [$net getName]] $pin
+            connect_pin [get_nets $name] $pin
+        }
+        set cx [expr {int([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}]
+        set cy [expr {int([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group])}]
+        set clone [$block findInst $name]
+        if {$clone eq "NULL" || [$block findNet $name] eq "NULL"} {
+            error "leaf split: $name not created"
+        }
+        $clone setLocation $cx $cy
+        $clone setPlacementStatus PLACED
+        [$block findNet $name] setSigType CLOCK
+        incr split_buffers
+        incr index
+    }
+    incr split_nets
+}
+puts "CTS $split_nets leaves split by $split_buffers driver copies, $moved_drivers drivers moved to their sinks (at most $cluster_size sinks within $cluster_diameter um)"
+
+# ---------------------------------------------------------------- leaf drivers
+# The lane columns hold 70 to 77% of their sites after repair, with few gaps
+# as wide as a BUFx12, so the legalizer moved 18 leaf drivers of the lanes
+# up to 35 um into the empty mouth of the forward channel, and their leaves
+# reached 56 ps at TT before routing. Each leaf driver more than
+# leaf_reach um from the centre of its sinks is therefore fixed on a legal
+# site there first, and the cells that it covers move aside instead.
+set leaf_reach 6.0
+set site_width_dbu 54
+set row_height_dbu 270
+set core_origin    1080
+set rows_at {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_span {taken y x1 x2} {
+    if {![dict exists $taken $y]} { return 1 }
+    foreach span [dict get $taken $y] {
+        if {$x1 < [lindex $span 1] && $x2 > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+set fixed_drivers {}
+foreach net [$block getNets] {
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [pin_point $iterm]
+        }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 1}]] / [llength $sinks]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 2}]] / [llength $sinks]}]
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2 - $cx}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2 - $cy}]
+    if {abs($dx) + abs($dy) <= $leaf_reach * 1000} continue
+
+    # Nearest legal spot to the centre, searched outwards row by row
+    set width [[$driver getMaster] getWidth]
+    set placed 0
+    for {set ring 0} {$ring < 12 && !$placed} {incr ring} {
+        foreach row_step [list $ring [expr {-$ring}]] {
+            set row_index [expr {int(round(($cy - $core_origin - $row_height_dbu / 2.0) / $row_height_dbu)) + $row_step}]
+            set y [expr {$core_origin + $row_index * $row_height_dbu}]
+            if {![dict exists $rows_at $y]} continue
+            foreach shift {0 -20 20 -40 40 -60 60} {
+                set x [expr {$core_origin + int(($cx - $width / 2 - $core_origin) / $site_width_dbu) * $site_width_dbu + $shift * $site_width_dbu}]
+                set orient ""
+                foreach row [dict get $rows_at $y] {
+                    lassign $row rx1 rx2 row_orient
+                    if {$x >= $rx1 && $x + $width <= $rx2} { set orient $row_orient }
+                }
+                if {$orient eq "" || ![free_span $taken $y $x [expr {$x + $width}]]} continue
+                $driver setLocation $x $y
+                $driver setOrient $orient
+                $driver setPlacementStatus FIRM
+                dict lappend taken $y [list $x [expr {$x + $width}]]
+                lappend fixed_drivers $driver
+                set placed 1
+                break
+            }
+            if {$placed || $ring == 0} break
+        }
+    }
+}
+detailed_placement
+foreach driver $fixed_drivers {
+    $driver setPlacementStatus PLACED
+}
+puts "CTS [llength $fixed_drivers] leaf drivers placed at their sinks"
 
 # ---------------------------------------------------------------- propagated clocks
 # The constraints are read again once the trees are final
@@ -146,11 +351,15 @@ proc mean_arrival {clock_name} {
 # Each SRAM gets a clock buffer of its own, fed from a net of the ungated clk
 # tree that arrives at least early_margin ahead of the mean register
 # arrival, and is then delayed to that mean, so that the SRAMs are clocked
-# with the flops that they exchange data with. The buffer stands beside the
-# driver of its net, so that the tree sees one more input and no long wire.
+# with the flops that they exchange data with. The buffer and its delay
+# chain stand at the SRAM's clock pin, so that the long wire lies ahead of
+# them, where the buffers' delay tables see it; with the buffer beside the
+# tree net, backward SRAM 0 was clocked 35.7 ps late after routing (run R1).
 # Among the early nets a micron to the SRAM weighs as much as wire_weight ps
-# of delay chain.
-set early_margin 80
+# of delay chain. The buffer and the wire ahead of it add 100 to 120 ps, so
+# with a margin of 80 ps the backward SRAMs were clocked 25 to 29 ps after
+# the register mean.
+set early_margin 140
 set wire_weight  4.0
 set register_mean [mean_arrival clk]
 
@@ -199,7 +408,7 @@ foreach iterm $sram_pins {
     }
     lassign $best net gap dx dy
     set pin_name [[$iterm getInst] getName]/clk
-    set location [list [expr {$dx / 1e3}] [expr {$dy / 1e3}]]
+    set location [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
 
     # The estimator must see the new load before the buffer goes in (EST-0104)
     connect_pin [get_nets [$net getName]] [get_pins $pin_name]
@@ -231,6 +440,9 @@ detailed_placement
 estimate_parasitics -placement
 delay_clock_nets $sites
 
+# ---------------------------------------------------------------- scan order
+source [file join $project_root flow scripts scan_order.tcl]
+
 # ---------------------------------------------------------------- constraints after the tree
 detailed_placement
 constrain_built_tree
@@ -243,7 +455,21 @@ report_clock_slacks cts_tree
 # Both corners are loaded, so hold is repaired at SS and FF together
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -repair_tns 100
+
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
 repair_timing -hold  -hold_margin $hold_margin
+set hold_count 0
+set hold_area  0.0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_hold [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr hold_count
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "CTS hold repair added %d cells, %.1f um2" $hold_count $hold_area]
 
 puts "CTS repair done after [expr {[clock seconds] - $start}] s"
 
@@ -256,6 +482,8 @@ write_db [file join $build_dir 6_cts.odb]
 # ---------------------------------------------------------------- reports
 report_clock_arrivals cts
 report_clock_slacks cts
+report_clock_pin_slew CTS "at SS and FF"
+report_unbuffered_ports CTS
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Port buffers and last repairs on the routed database
+# Incremental repair round on the routed database
 # ------------------------------------------------------------------------------
 
 source [file join $::env(PROJECT_ROOT) flow scripts corners.tcl]
@@ -13,110 +13,159 @@ set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
 
-# ---------------------------------------------------------------- settings
-set hold_margin 10
-
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The flow times scan_en as a free input, so that its port gets a buffer and
-# the shift paths keep their hold repair
+# The flow times scan_en as a free input, so that the shift paths keep
+# their hold repair
 unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------- parasitics
-# Repair works on the routed wires' extraction, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# The routed wires' extraction, written by extract.tcl in its own session
 foreach corner $corners {
-    set spef_file [file join $build_dir 8_eco_in_$corner.spef]
-    write_spef $spef_file
-    read_spef -corner $corner $spef_file
+    read_spef -corner $corner [file join $build_dir 8_route.spef]
 }
 report_clock_slacks eco_in
+report_clock_pin_slew ECO_IN "at SS and FF (extracted)"
 
-# ---------------------------------------------------------------- edits
-# Every cell of the routed design keeps its place; only the cells that the
-# edits add or resize may move
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# ---------------------------------------------------------------- clock pin slew
-# Sign-off holds clock-pin slew to 60 ps at the typical corner. The flow sees
-# the slow corner, where a leaf net's slew is a few picoseconds higher, so
-# each leaf with a register clock pin over 50 ps gets its driver upsized
-set clock_slew_limit 50e-12
-set clock_driver     BUFx24_ASAP7_75t_L
-set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set slew [[lindex [$pin vertices] 0] slew rise max]
-    if {$slew <= $clock_slew_limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
+# ---------------------------------------------------------------- state before
+proc net_terms {net} {
+    set terms {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set slow_leaves [[$iterm getInst] getName] [format "%s %.1f ps" [$net getName] [expr {$slew * 1e12}]]
-        }
+        lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-}
-dict for {driver note} $slow_leaves {
-    set inst [$block findInst $driver]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        puts "ECO clock driver $driver is [[$inst getMaster] getName], left as it is ($note)"
-        continue
+    foreach bterm [$net getBTerms] {
+        lappend terms [$bterm getName]
     }
-    replace_cell [get_cells $driver] $clock_driver
-    puts "ECO clock driver $driver upsized to $clock_driver ($note)"
+    return [lsort $terms]
 }
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_terms $net]
+}
+
+# ---------------------------------------------------------------- repair
+set hold_margin 10
 
 global_route -start_incremental
-
-# Sign-off wants a buffer between each switching port and the logic
-buffer_ports -inputs -outputs
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
-set changed {}
+# Only new and resized cells may move
+set added   {}
+set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-        lappend changed $inst
+    if {![dict exists $cells_before $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
-puts "ECO [llength $changed] cells added or resized"
-
-detailed_placement
+if {[llength $added] || [llength $resized]} {
+    detailed_placement
+}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
 
-# Detailed routing starts again from the new global routes. With the old
-# wires kept and only the changed nets cleared, the router's first pass
-# counted over 1.4 million violations and 28 GB, so every signal wire goes
-set rerouted 0
+set moved {}
+set removed 0
+set kept_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set kept_names $name 1
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} {
+        lappend moved $inst
+    }
+}
+foreach name [dict keys $cells_before] {
+    if {![dict exists $kept_names $name]} { incr removed }
+}
+
+# ---------------------------------------------------------------- wires of changed nets
+# A net keeps its wires unless its pins changed or one of its cells was
+# added, resized or moved
+set touched {}
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
     incr rerouted
 }
-puts "ECO wires of $rerouted nets removed"
+
+puts [format "ECO cells added %d, resized %d, moved %d, removed %d; nets rerouted %d" \
+    [llength $added] [llength $resized] [llength $moved] $removed $rerouted]
 
 global_route -end_incremental -congestion_report_file [file join $reports 8_eco_congestion.rpt]
 
 # ---------------------------------------------------------------- detailed route
+# With no net changed the routed wires stand as they are. The router can
+# stop with DRT-1231 on a pin that has lost its access point; on the routed
+# design of run R1 it did so in its third pass, on the scan input of a flop
+# whose net a hold buffer had changed. The nets of that cell then lose their
+# wires as well and the router starts again, three times at most.
 set drc_report [file join $reports 8_eco_drc.rpt]
-detailed_route \
-    -output_drc           $drc_report \
-    -drc_report_iter_step 10 \
-    -verbose              1
+file delete $drc_report
+set attempts 0
+while {$rerouted} {
+    incr attempts
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc           $drc_report \
+            -drc_report_iter_step 10 \
+            -verbose              1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
+        error "ECO detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "ECO detailed route failed on $inst_name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "ECO router stopped on a pin of $inst_name without access; its nets are routed again"
+}
+puts "ECO detailed route attempts $attempts"
 check_placement -verbose
 check_antennas -report_file [file join $reports 8_eco_antennas.rpt]
 

@@ -334,6 +334,60 @@ tapcell \
     -halo_width_y   $macro_halo \
     -row_min_width  14
 
+# ---------------------------------------------------------------- clock rows
+# The channels lose their rows to the tap rule above, and the SRAM clock
+# pins lie at the top of them, up to 85 um from the nearest row. With the
+# clock driver that far away the pin's slew reached 206 ps at TT (run S2),
+# so each channel keeps clock_rows rows beside its macros' clock pins, with
+# a tap at both ends. The soft blockage over the channel keeps global
+# placement out of them.
+set clock_rows 4
+set tap_inst_master [[ord::get_db] findMaster $tap_master]
+set tap_width [expr {[$tap_inst_master getWidth] / 1e3}]
+set rows_by_y {}
+foreach row [$block getRows] {
+    dict lappend rows_by_y [lindex [$row getOrigin] 1] $row
+}
+set added_rows {}
+foreach inst [concat $backward $forward] {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / 1e3}]
+    set pin_y [expr {$pin_y / 1e3}]
+    foreach channel [concat $backward_channels [list $forward_channel]] {
+        lassign $channel x1 x2
+        if {$pin_x < $x1 - 0.5 || $pin_x > $x2 + 0.5} continue
+        set row_x1 [grid_x_up [expr {$x1 + $macro_halo}]]
+        set row_x2 [grid_x [expr {$x2 - $macro_halo}]]
+        set sites  [expr {int(round(($row_x2 - $row_x1) / $site_width))}]
+        set first  [expr {[grid_y $pin_y] - ($clock_rows / 2) * $row_height}]
+        for {set index 0} {$index < $clock_rows} {incr index} {
+            set y_dbu [expr {int(round(($first + $index * $row_height) * 1e3))}]
+            set key "$row_x1 $y_dbu"
+            if {[dict exists $added_rows $key] || ![dict exists $rows_by_y $y_dbu]} continue
+            set x_dbu [expr {int(round($row_x1 * 1e3))}]
+            set x_end [expr {int(round($row_x2 * 1e3))}]
+            set covered 0
+            foreach row [dict get $rows_by_y $y_dbu] {
+                set box [$row getBBox]
+                if {[$box xMin] < $x_end && [$box xMax] > $x_dbu} { set covered 1 }
+            }
+            if {$covered} continue
+            set pattern [lindex [dict get $rows_by_y $y_dbu] 0]
+            set name "CLOCK_ROW_[dict size $added_rows]"
+            odb::dbRow_create $block $name [$pattern getSite] $x_dbu $y_dbu \
+                [$pattern getOrient] HORIZONTAL $sites [$pattern getSpacing]
+            foreach {side tap_x} [list L $row_x1 R [expr {$row_x2 - $tap_width}]] {
+                set tap [odb::dbInst_create $block $tap_inst_master "TAP_${name}_$side"]
+                $tap setOrient [$pattern getOrient]
+                $tap setLocation [expr {int(round($tap_x * 1e3))}] $y_dbu
+                $tap setPlacementStatus LOCKED
+            }
+            dict set added_rows $key $name
+        }
+    }
+}
+puts "FLOORPLAN [dict size $added_rows] clock rows in the macro channels"
+
 # ---------------------------------------------------------------- report
 set row_area 0.0
 foreach row [$block getRows] {

@@ -186,6 +186,13 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # case analysis
 unset_case_analysis [get_ports scan_en]
 
+# ---------------------------------------------------------------- port buffers
+# Sign-off wants a buffer between each switching port and the logic. They go
+# in here, so that placement repair and the tree stage time them and no
+# stage after detailed routing has to add them
+buffer_ports -inputs -outputs
+report_unbuffered_ports PLACE
+
 estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20
@@ -201,6 +208,7 @@ puts "PLACE repair_timing done after [expr {[clock seconds] - $start}] s"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_unbuffered_ports PLACE
 
 # The lane regions are kept in the database for the later stages
 make_regions $lane_groups
