@@ -115,6 +115,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/place
 # ---------------------------------------------------------------- later stages
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/eco/revision.mk
 include $(ROOT)/signoff/checks/checks.mk
 
 # ---------------------------------------------------------------- checks
