@@ -344,12 +344,20 @@ The findings, with their severity, fix and covering run, are listed below.
        register that drives ``vector_occluded``. The plan keeps a timing
        reserve for ECO 1 only, and its procedure has no timing repair.
      - Serious
-     - The occluded step (``count`` and ``vector_occluded``) and the stripe
-       end are registered, two more flops, so the adder and the OCC_LAST
-       load act one cycle later. A queued take in that cycle still clears
-       OCC_COUNT while OCC_LAST loads, under a separate condition. No read
-       accepted before edge m + 3 (interface section 6.4) returns DONE set,
-       so a read after DONE still returns the final count. Section 10.2 states the later load.
+     - The count and the OCC_LAST load no longer read ``vector_taken``.
+       Both registers are on the stripe clock, whose gate opens only for a
+       take, a reset or an accepted vector, so an edge without take or reset
+       is an accepted vector. Their inputs come from registers alone
+       (``core_busy``, the column and row compares, ``out_data[1]`` and the
+       count), with the increment and the all-ones test formed from the
+       count and the occluded flag only selecting. No flop is added, and the
+       rules and edges of section 10.2 are unchanged. Registering the step
+       and the stripe end was not taken, because the stripe gate's enable
+       would then read both new flops, and section 10.3 copies only
+       register cones. On the synthesized netlist at SS with ideal clocks
+       the worst path into the count registers went from +44.3 ps (12 gates
+       from ``out_ready``) to +377.4 ps (count to count); no path remains
+       from ``out_ready``.
      - Setup at SS of every ``occluded_count`` and ``occluded_last``
        endpoint in the sign-off run of ``signoff/snare_ofr_eco2.toml``, at
        0 ps or more, and ``+test=occluded +revision=eco2`` with queued

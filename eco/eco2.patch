@@ -58,22 +58,28 @@
  
      output logic [7:0]   cfg_width_m1,
      output logic [11:0]  cfg_height_m1,
-@@ -141,6 +144,32 @@
+@@ -141,6 +144,38 @@
              end
          end
      end
 +
 +    // ---------------------------------------------------------------- occluded count
 +
-+    // Both registers join the stripe clock, whose enable already covers
-+    // every take and every accepted vector
-+    logic        stripe_end;
++    // In mission mode the stripe clock has an edge only for a take, a reset
++    // or an accepted vector, so an edge without take or reset is an accepted
++    // vector. The count therefore reads no vector_taken, and no path runs
++    // from the out_ready port to these registers.
++    logic        occluded_full;
 +    logic        occluded_step;
++    logic        stripe_end;
++    logic [15:0] occluded_increment;
 +    logic [15:0] occluded_next;
 +
-+    assign stripe_end    = count & last_column & last_row;
-+    assign occluded_step = count & vector_occluded & ~(&occluded_count);
-+    assign occluded_next = occluded_count + 16'(occluded_step);
++    assign occluded_full      = &occluded_count;
++    assign occluded_increment = occluded_count + 16'd1;
++    assign occluded_step      = vector_occluded & ~occluded_full;
++    assign occluded_next      = occluded_step ? occluded_increment : occluded_count;
++    assign stripe_end         = last_column & last_row;
 +
 +    always_ff @(posedge stripe_clk) begin
 +        if (reset) begin
@@ -81,7 +87,7 @@
 +            occluded_last  <= 16'd0;
 +        end else if (take) begin
 +            occluded_count <= 16'd0;
-+        end else begin
++        end else if (core_busy) begin
 +            occluded_count <= occluded_next;
 +            if (stripe_end) begin
 +                occluded_last <= occluded_next;
