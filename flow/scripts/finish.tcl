@@ -25,6 +25,19 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# ---------------------------------------------------------------- names
+# A Verilog module cannot hold a net and a cell of one name, which the
+# database allows: the tree stage's leaf copies were made so (run S3), and
+# the netlist then failed to read. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename "${name}_net"
+    incr renamed
+}
+puts "FINISH $renamed nets renamed apart from cells of the same name"
+
 # ---------------------------------------------------------------- final views
 # Database and DEF first, since extraction drops the router's patches
 write_db  [file join $build_dir 6_final.odb]
