@@ -616,8 +616,11 @@ Hold uncertainty               8 ps
 Both periods (``shift``)       10 ns
 =============================  =================================================
 
-The decision loop keeps at least 45 ps of setup slack at SS after placement,
-as a reserve for ECO 1 (section 10.1).
+The decision loop keeps at least 45 ps of setup slack at SS, as a reserve
+for ECO 1 (section 10.1). ``make loop-report`` measures it on the final
+extraction, and run S3 gave +118.3 ps at the tightest of the 20 register
+groups. Paths that ECO 1 makes live are constant in the base and untimed
+there, so the revision's own sign-off gives the figure that counts.
 
 7.2 Port budgets in func
 ------------------------
@@ -696,38 +699,95 @@ The tester thus has 4 ns each way of the 10 ns shift cycle.
 7.6 Clock trees
 ---------------
 
+Both trees are built by ``flow/scripts/cts.tcl`` from BUFx12 buffers, with
+their wires on M4 to M7 and estimated on M5. The ``clk`` tree starts at its
+port in the middle of the south edge and carries an H-tree to the clock
+gates and the ungated registers, and below each gate a tree of its own.
+The ``aclk`` tree is delayed at its root until its mean register arrival
+meets that of ``clk``, because the crossings between them are timed in one
+``clk`` period (section 7.3).
+
+The tree builder chooses its own sink clusters, 20 to 30 sinks within
+50 um in the large gated branches. Explicit clusters of 12 or 16 sinks
+within 20 um added an H-tree level below those branches, took the latest
+sink to 478 ps at SS and the port registers up to 73 ps from the mean (runs
+C3 to C6 in ``runs/closure.rst``), so the leaves are mended after the tree
+instead, by the rules below.
+
+================================  ==============================================
+Rule                              Value
+================================  ==============================================
+Leaf size                         At most 16 register or clock-gate sinks
+Leaf span                         At most 22 um across its sinks
+Larger leaf                       Split by bisection, each part but one driven
+                                  by a copy of the leaf driver at its centre,
+                                  fed from the driver's input
+Leaf driver                       Within 6 um of the centre of its sinks, fixed
+                                  on a legal site there before legalization
+SRAM clock                        One BUFx12 at each SRAM clock pin, on the
+                                  clock rows of its channel (section 8.4), fed
+                                  from an ungated net at least 140 ps ahead of
+                                  the register mean and delayed to that mean
+================================  ==============================================
+
+The limits follow from the routed design of run R1 and sign-off S2. There,
+the lanes' leaves of 18 to 21 sinks within 22 um had at most 55 ps of
+clock-pin slew at TT, while the one ungated leaf of 25 sinks over 24 x 21 um
+had 72.5 ps and two clock gates on a 168 um leaf 73.5 ps, against the
+60 ps that sign-off allows at TT. The lane columns hold about one flop per
+square micron, so in the lanes the size binds, and the span binds on the
+sparse ungated registers, whose net of 199 sinks is below the 200 sinks
+from which the tree builder clusters at all. The leaf drivers are fixed at
+their sinks because the lane columns are 70 to 77% full after repair, and
+the legalizer had moved 18 of them 35 um away. With these rules the
+estimate after the tree gives at most 42 ps at a register clock pin at TT
+and 63.7 ps at SS (run C9), and the routed figures are in section 7.6.1.
+
+Each scan chain keeps its flops, but is reordered after the tree so that it
+visits its gated branches one after another, each branch's leaves one after
+another and each leaf's flops by nearest neighbour. This took the hops
+between leaves from 7,661 to 1,166 and those between gated branches from
+3,528 to 132 (run C9). Hops across leaves and branches are what shift-mode
+hold repair pays for, since the flow leaves ``scan_en`` free.
+
 The clock-tree targets are given below. The project's clock-tree check
 (``signoff/checks/clock_tree.tcl``, target ``clock-tree`` of
-``signoff/checks/checks.mk``) measures them on the routed design at the slow
-and fast corners in both modes. On the routed design of run R1 it measured,
-in func mode, the figures below. Sign-off's clocks check adds a limit of
-60 ps on the slew at every register clock pin at the typical corner, which
-R1 missed on two leaves and the ECO stage mends (``runs/first_route.rst``).
+``signoff/checks/checks.mk``) measures the first two on the routed design at
+the slow and fast corners in both modes, and sign-off's clocks check
+measures the clock-pin slew at TT and the port-register offset.
 
 ================================================  ============================
 Item                                              Target
 ================================================  ============================
 Insertion delay of each tree, latest sink         At most 455 ps
 Mean arrivals of the ``clk`` and ``aclk`` trees   At most 30 ps apart
-Clock-path slew                                   Not limited, not measured
+Clock-pin slew at TT, registers and SRAMs         At most 60 ps
+Port registers from the mean arrival              At most 45.5 ps (``clk``)
+SRAM clock pins from the register mean            Within 15 ps (plan)
 ================================================  ============================
-
-The figures of run R1 are given below.
-
-=========================================  ==========  ==========
-Item                                       SS          FF
-=========================================  ==========  ==========
-Insertion delay, ``clk``, latest sink      401.0 ps    244.8 ps
-Insertion delay, ``aclk``, latest sink     373.2 ps    216.9 ps
-Mean arrivals of the two trees, apart      17.8 ps     3.2 ps
-=========================================  ==========  ==========
 
 The insertion delay is held to half the core period, so that the 5% derates
 cost less than 5% of the period on a path whose branches part at the root.
 The mean arrivals are held together because paths between the domains are
-timed in one ``clk`` period (section 7.3). The constraints set no slew limit
-on clock paths, so the check does not measure clock-path slew.
+timed in one ``clk`` period (section 7.3).
 
+7.6.1 Clock-tree results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed design of sign-off run S4 (``runs/closure.rst``) gave the figures
+below, in func mode.
+
+=========================================  ==========  ==========
+Item                                       SS          FF
+=========================================  ==========  ==========
+Insertion delay, ``clk``, latest sink      418.4 ps    245.2 ps
+Insertion delay, ``aclk``, latest sink     399.9 ps    232.9 ps
+Mean arrivals of the two trees, apart      28.5 ps     11.8 ps
+Port registers from the ``clk`` mean       33.8 ps     20.4 ps
+=========================================  ==========  ==========
+
+The worst register clock-pin slew at TT is 31.0 ps, on 10,469 pins, and the
+worst SRAM clock pin reads 43.1 ps at TT after routing.
 
 8 Floorplan
 ===========
@@ -807,25 +867,28 @@ The floorplan script repeats these steps on the synthesized netlist. It
 counts each flop at the area of its scan twin, leaves room for the tap cells
 at the target density, keeps a core margin of 1.08 um on each side, takes the
 keep-out as 8% of the die outline, and rounds the core up to whole rows and
-sites. For ``LANES`` = 5 it gives the outline below.
+sites. For ``LANES`` = 5 and the netlist frozen at 6fc63ce it gives the
+outline below, which is frozen with the netlist. The die area is a goal of
+the locked limits (at most 37,950 um2).
 
 =====================================  ====================================
 Item                                   Value
 =====================================  ====================================
-Standard cells, with scan flops        7,975 um2
+Standard cells, with scan flops        8,058 um2
 Macros                                 7,469 um2
-Die                                    237.330 x 158.220 um (3:2)
-Core                                   235.170 x 156.060 um
-Core less keep-out                     33,817 um2
-Utilization at the start of placement  45.67%
+Die                                    238.572 x 159.030 um (3:2),
+                                       37,940.1 um2
+Core                                   236.412 x 156.870 um
+Core less keep-out                     34,170 um2
+Utilization at the start of placement  45.70%
 =====================================  ====================================
 
 8.3 Keep-out
 ------------
 
 The top's process and thermal monitor takes the north-east corner. The
-keep-out is 69.552 x 43.200 um, from (167.778, 115.020) to the die's north and
-east edges, which is 3,005 um2 and 8.0% of the outline. Its south edge is the
+keep-out is 70.308 x 43.200 um, from (168.264, 115.830) to the die's north and
+east edges, which is 3,037 um2 and 8.0% of the outline. Its south edge is the
 floor of the upper forward tier (section 8.4).
 
 The keep-out is a hard placement blockage, and the rows end at its west edge.
@@ -857,7 +920,14 @@ Macros keep R0, MY, MX or R180 only and lie on the placement grid. The macro
 halo is 1.08 um (four rows). Soft blockages cover each channel and reach
 5.4 um below it into the channel mouth. They keep global placement out,
 because the macro nets need that area for routing, while repair buffers may
-still be placed there. The 128-bit reads converge on the checker below the
+still be placed in the mouth. Between the halos a channel is 14.06 um wide
+and loses its rows to the tap rule, so every channel keeps four clock rows,
+with a tap at each end, at the height of its macros' clock pins, which lie
+near the top of each macro. Each SRAM's clock buffer stands there. Without
+them the nearest rows were up to 85 um from a clock pin, and the clock
+wire gave the pin up to 206 ps of slew at TT (run S2). There are 16 such
+rows, in the two backward channels and the two tiers of the forward
+channel. The 128-bit reads converge on the checker below the
 backward array without crossing a macro.
 
 A channel's width follows from the nets that leave its mouth on the vertical

@@ -36,9 +36,25 @@ S1     fc0387f    sign-off    +38.2 ps    0           --          -8.0 ps   --  
 S0     081aec3    sign-off    +38.2 ps    0           --          -8.0 ps   --        0    --
 E1     76a519f    ECO         +16.6 ps    0           --          -6.8 ps   0         0    17,382
 S2     76a519f    sign-off    +16.0 ps    0           --          -6.8 ps   --        0    --
+C2     (e)        CTS         +1.0 ps     0           --          --        --        --   --
+C3     (e)        CTS         +5.3 ps     0           --          --        --        --   --
+C4     (e)        CTS         +24.0 ps    0           --          --        --        --   --
+C5     (e)        CTS         +8.1 ps     0           --          --        --        --   --
+C6     (e)        CTS         +19.9 ps    0           --          --        --        --   --
+C7     (e)        CTS         +11.3 ps    0           --          --        --        --   --
+C8     (e)        CTS         +10.9 ps    0           --          --        --        --   --
+C9     f17e398    CTS         +6.2 ps     0           --          --        --        --   16,776
+G2     f17e398    GRT         +0.8 ps     0           --          --        0         --   16,798
+E2     f17e398    ECO on R1   --          --          --          --        --        --   --
+S3     0b559c0    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
+S4     f5b3abc    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
-(a) and (b) are explained in ``first_placement.rst``, which is the record of
+(e) are trials of the tree stage between f17e398's parent and f17e398, each
+given in ``closure.rst`` with the change it tried; C9, G2 and the clean run
+S3 are the committed flow. S3 failed on a netlist naming fault and S4 passed (``closure.rst``, section 9). E2 is the incremental ECO stage tried on R1's
+routed database, stopped by DRT-1231 in its third router pass
+(``closure.rst``, section 7). (a) and (b) are explained in ``first_placement.rst``, which is the record of
 runs P1 to P8. (c) is the back-end scripts as first committed with the flow, run on a
 copy of P1. Its first two slack columns are after the clock tree and its
 repair, the third after global route, all with propagated clocks, and its

@@ -1,0 +1,250 @@
+.. ----------------------------------------------------------------------------
+.. closure.rst
+.. Record of the base's closure runs
+.. ----------------------------------------------------------------------------
+
+========================
+Closure of the base
+========================
+
+1 Runs
+======
+
+Sign-off run S2 (``first_signoff.rst``) left hold and clock-pin slew open,
+with port buffers and a full second detailed route added after routing.
+The runs below moved each repair into the stage that causes it. The clock
+trees C2 to C9 and the global route G2 ran on the design placed at the
+commit before f17e398 with the flow as it stood at each step, on 8 threads;
+C9 and G2 are the flow of f17e398. E2 tried the new ECO stage on the routed
+database of R1 on 4 threads. S3 is ``make signoff`` from a clean checkout.
+
+The table gives, after the tree's repair, the worst register and SRAM
+clock-pin slew estimated at TT and SS, the port registers' offset from the
+mean arrival and the latest sink at SS, the hold buffers that the tree's
+repair added, and the worst setup slack.
+
+=====  =====================================  ========  ========  =======  =======  ============  ======
+Run    Change                                 TT slew   SS slew   Ports    Latest   Hold cells    Setup
+=====  =====================================  ========  ========  =======  =======  ============  ======
+R1     stock clusters, SRAM buffers at tree   250.7 ps  --        27.2 ps  392.7    6,498         +2.3
+C2     SRAM buffer at the pin, no rows        159.6 ps  165.5 ps  36.0 ps  429.8    1,970         +1.0
+C3     16 clock rows, clusters 12 / 20 um     54.9 ps   68.7 ps   71.7 ps  461.4    2,569 (187)   +5.3
+C4     C3 with leaves split at 12 / 20 um     52.4 ps   68.7 ps   70.1 ps  461.4    2,597 (189)   +24.0
+C5     SRAM nets 140 ps ahead, not 80         52.2 ps   69.1 ps   73.0 ps  478.0    1,949 (142)   +8.1
+C6     clusters 16 / 20 um                    52.2 ps   67.5 ps   63.8 ps  478.0    2,187 (159)   +19.9
+C7     stock clusters, split at 24 / 22 um    56.2 ps   67.8 ps   24.7 ps  430.8    1,796 (131)   +11.3
+C8     split at 16 / 22 um                    56.6 ps   67.8 ps   24.9 ps  430.8    1,820 (133)   +10.9
+C9     leaf drivers fixed at their sinks      55.6 ps   63.7 ps   25.8 ps  431.0    1,531 (112)   +6.2
+=====  =====================================  ========  ========  =======  =======  ============  ======
+
+The R1 row is that tree estimated again with the same script (TT slew) and
+its own log. Hold cells give the cell area in um2 in brackets. The worst
+TT figure of C9 is a clock gate (55.6 ps); its worst register pin is at
+42.3 ps. Sign-off judges register clock pins, and this flow judges SRAM
+pins as well.
+
+2 Clock-pin slew
+================
+
+S2 had 14 register pins over 60 ps at TT, on one ungated leaf of 25 sinks
+over 24 x 21 um (72.5 ps). The tree builder only clusters nets of 200 sinks
+or more, and the ungated ``clk_regs`` net has 199, so its H-tree buffers
+drove the registers directly. The clock gates hang on a tree of their own
+with leaves of up to 168 um (73.5 ps at two gates in R1), and in the lanes
+18 leaf drivers had been legalized into the empty mouth of the forward
+channel, 35 um from their sinks, because the lane columns are 70 to 77% full
+and few gaps fit a BUFx12.
+
+Forcing the tree builder's clusters to 12 or 16 sinks (C3 to C6) added an
+H-tree level in the large gated branches and broke the port-register
+balance (64 to 73 ps against 45.5). The kept fix (C7 to C9) leaves the tree
+builder's clusters alone and mends the leaves afterwards: a leaf over 16
+sinks or 22 um is split by copies of its driver at the same depth, a driver
+far from its sinks moves to them, and every leaf driver more than 6 um from
+its sinks is fixed on a free site there before legalization, so that the
+cells that it covers move instead. R1's tree estimated at most 60 ps at
+every register pin at TT, yet reached 72.5 ps after routing, so the
+estimate is not taken as proof and the routed figure of S3 is the one that
+counts.
+
+.. code-block:: text
+
+   CTS 67 leaves split by 65 driver copies, 16 drivers moved to their sinks (at most 16 sinks within 22 um)
+   CTS 261 leaf drivers placed at their sinks
+   CTS clock-pin slew at typical (estimated from placement) worst  55.6 ps at u_window_unit.u_gate_hold.u_icg, 0 of 10531 pins over 60 ps
+
+3 SRAM clocks
+=============
+
+The SRAM clock pins lie near the top of each macro, in channels that had no
+rows, so the buffer that the tree stage put at the pin was legalized up to
+85 um away (C2, 159.6 ps at TT). The floorplan now keeps four rows with taps
+at the clock-pin height in each channel (16 rows, the power grid's check
+still finds every shape connected), and the buffer and its delay chain stand
+there. The SRAM nets are taken from the ungated tree at least 140 ps ahead of
+the register mean, because the buffer and the wire ahead of it add 100 to
+120 ps and with 80 ps the backward SRAMs were clocked 25 to 29 ps late (C4).
+The SRAM clock arrivals of C9 against the register mean are given below
+(a positive offset is later than the mean). The estimated SRAM clock-pin
+slew at TT is 42.3 ps at most.
+
+==========================  ============  ============
+SRAM                        SS            FF
+==========================  ============  ============
+Backward 0                  -13.6 ps      +3.9 ps
+Backward 1                  -14.4 ps      +3.1 ps
+Backward 2                  +5.1 ps       +12.8 ps
+Backward 3                  +1.1 ps       +9.4 ps
+Forward 0                   -7.6 ps       -4.2 ps
+Forward 1                   +8.8 ps       +4.9 ps
+Forward 2                   +12.8 ps      +6.3 ps
+Forward 3                   +4.9 ps       +0.9 ps
+Luma                        -6.3 ps       -7.0 ps
+==========================  ============  ============
+
+In R1 the backward SRAM 0 was clocked 35.7 ps late after routing.
+
+4 Port buffers
+==============
+
+``buffer_ports`` now runs in the placement stage, after the scan chains are
+stitched and with ``scan_en`` free, so that placement repair and the tree
+stage time the buffers. It inserted 128 input and 87 output buffers. The
+stage and the tree stage print the ports whose net
+reaches anything but buffers, and each prints none (S3).
+
+5 Hold
+======
+
+The failing hop of S2 (``g_lane[2]`` to ``g_lane[1]``, scan input) was a chain
+stitched by location before the tree existed, so it crossed from one lane's
+gated branch to another's. Of the chains' 10,450 hops, 7,661 crossed leaves
+and 3,528 crossed gated branches. The tree stage now reorders each chain by
+branch, then leaf, then nearest neighbour, keeping its flops, its ends and
+its length, which leaves 1,166 and 132. With the tree's skew also lower, the
+tree's hold repair fell from 6,498 buffers in R1 to 1,531 (111.6 um2) in C9,
+and global routing's repair added 148 more (G2). The last hold repair runs
+in the ECO stage on the routed design's extraction.
+
+6 Setup
+=======
+
+The worst setup path of S2, ``flow_valid`` into the enable of a
+``u_flow_input`` entry clock gate (+16.0 ps at SS), runs from the port through
+its port buffer and wire to the gate's setup check. It is no longer the
+worst path: in S4 it is ``u_axi_regs.start_pending`` to
+``u_config_copy.cfg_table[187]`` at +14.5 ps, a path from the ``aclk`` domain
+into ``clk`` that is timed in one ``clk`` period (specification, section 7.3).
+If a later stage eats this margin, the first remedy is to place the START
+handshake's receiving registers beside the ``aclk`` register file, and the
+second a change of the SDC budget that the specification would have to
+justify; the port path can take a larger port buffer. Setup at TT and FF
+keeps +162.9 and +235.0 ps.
+
+7 The ECO round
+===============
+
+The first ECO try of E1 kept the unchanged wires and reached 1,456,750
+router violations and 28 GB. The cause is the extraction that the stage ran
+in its own session before the edits: OpenRCX rewrites the wires of the
+database that it extracts. On R1's routed database, read and extracted
+without any edit, the wire opcodes fell from 4,140,611 to 1,831,259 and all
+115,911 patch rectangles were dropped. Net ``_00000_`` shows the change.
+
+.. code-block:: text
+
+   before   + ROUTED M2 ( 170829 50841 ) ( 170901 * )
+              NEW M3 ( 170901 50445 ) ( * 50841 )
+   after    + ROUTED M1 ( 170829 50841 ) VIA12 ( 170901 * ) VIA23 ( * 50445 ) VIA23 VIA12
+              NEW M2 ( 170901 50841 ) VIA12 ;
+
+So every kept wire was broken before the router started. The finish stage
+already wrote its database before extracting. The ECO stage now reads a SPEF
+that ``flow/scripts/extract.tcl`` writes in a session of its own, locks every
+unchanged cell around ``detailed_placement``, removes the wires only of nets
+whose pins changed or whose cells were added, resized or moved, and routes
+incrementally. It prints the cells added, resized, moved and removed and the
+nets rerouted, and with nothing to repair it routes nothing.
+
+E2 ran this stage on R1's routed database: 400 cells added (359 of them hold
+buffers), 3 resized, none moved, and 783 nets rerouted. The router's first
+pass left 2,009 violations in 24.5 minutes and its second 657, at a peak of
+25.6 GB on 4 threads, and the third stopped with DRT-1231 on the scan input
+of ``g_lane[0].u_median_lane.weights[111]``, a pin whose net a hold buffer had
+changed. The stage now catches that error, removes the wires of the named
+cell's nets and routes again, three times at most. An incremental pass still
+visits the whole die, so it costs about as long as a pass of a full route.
+
+In S3 the stage found hold misses of 1.7 and 0.9 ps at FF on the extraction,
+repaired slew on 32 nets (38 buffers) and hold at 123 endpoints (111
+buffers), and added 149 cells, resized 3 and moved none, rerouting 304 nets.
+The router stopped with DRT-1231 in its third pass on the scan input of
+``u_axi_regs.reg_table[20]``, and the second attempt then settled at 743
+violations (680 metal spacing, 28 shorts, the rest end-of-line and cut
+spacing) for over 60 passes. The stage took 4,785 s. Sign-off's own routing
+check on the final database of S3 found 0 violations, 0 shorts and 0 opens,
+and its DRC and LVS passed; the router's count was not explained further in
+this pass and stays an open point of the ECO stage, together with its run
+time.
+
+8 Decision-loop reserve
+=======================
+
+``make loop-report`` (``flow/scripts/report_loop.tcl``) times, at SS on the
+final extraction, the two register groups of each engine's decision loop:
+the carry-save registers of the vote sum (vote step) and the candidate,
+voting and remainder registers (threshold compare and mask update). On the
+database of S3 every group keeps more than the 45 ps that the plan reserves
+for ECO 1; the tightest are given below.
+
+.. code-block:: text
+
+   LOOP g_lane[2].u_median_lane.u_engine_u       decision   60 registers  worst setup  +118.3 ps
+   LOOP g_lane[4].u_median_lane.u_engine_v       vote       22 registers  worst setup  +119.7 ps
+   LOOP worst +118.3 ps at slow (parasitics from .../6_final_slow.spef); 0 of 20 groups below the 45 ps reserve
+
+Design review row E1 applies: the base ties the centre's top bit, so some
+arcs that ECO 1 makes live are not timed here, and the window unit's total
+registers are not in the report. The reserve is therefore not a measurement
+of ECO 1, which its own sign-off run must give. ECO 1 on the earlier base of
+S2, with its 97 changed nets not yet routed in detail, gave +110.4 ps (base
++110.3 ps) for the same report.
+
+9 Sign-off from a clean checkout (S3)
+=====================================
+
+S3 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout
+of f17e398 with an empty ``build/``, started at 16:46 and fast-forwarded
+during detailed routing to 0b559c0, which changed only ``signoff/pending``
+(which no stage reads). It took 10,944 s: detailed routing 3,480 s and the
+ECO stage 4,785 s. Its sign-off verdict was FAIL: the tree stage had given
+65 leaf-copy nets the names of their buffers, so the final netlist could not
+be read, which failed gate-level simulation, equivalence, RTL, structure,
+crossings, power and IR, left the parasitics of those nets unread, and
+failed the scan-shift check. Setup, hold, clocks, electrical, routing, DRC
+and LVS passed.
+
+Commit f5b3abc renames such nets in the finish stage. S4 is ``make signoff``
+in the same checkout at f5b3abc, which reran only finish, GDS, the loop
+report, sign-off and the own checks (1,858 s). Its verdict is **SIGNOFF
+PASS** (27 checks passed, the rest not applicable), and every own check
+passed: floorplan-final, four-state, scan shift of all 16 chains on the
+routed database, clock tree and flat timing at SS, TT and FF in both modes.
+A ``make signoff`` of f5b3abc from an empty ``build/`` was not run whole;
+its stages up to the ECO stage are those of S3, which are unchanged since.
+
+=========================================  ==============  ==============
+Item                                       S2              S4
+=========================================  ==============  ==============
+Setup at SS (func)                         +16.0 ps        +14.5 ps
+Hold, worst corner                         -6.8 ps (FF)    +6.0 ps (FF)
+Register clock-pin slew at TT              72.5 ps         31.0 ps
+Port registers from the ``clk`` mean, SS   36.6 ps         33.8 ps
+Static IR drop, VDD                        1.26%           1.26%
+Power at the workload                      56.3 mW         56.4 mW
+Hold buffers of the tree stage             6,498           1,531
+Flat timing, hold                          -6.8 ps         +3.2 ps
+=========================================  ==============  ==============
+
+The excerpts are in ``excerpts_S4.txt``, the figures in ``signoff.csv``, and
+``snare_ofr_routed.png`` shows the database of S4.
