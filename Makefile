@@ -156,13 +156,72 @@ clean:
 	rm -rf $(BUILD)
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the base revision on the final database, then the
-# project's own checks; both run even when the other fails. SIGNOFF_FLAGS
-# can add --record after a change that moves the figures
+# make signoff builds the base to GDS, then each ECO revision from the base's
+# final database, and runs the signoff command and the project's own checks
+# on all three. One detailed route runs at a time, since each takes about
+# 25 GB: the revisions are laid out one after the other, and each sign-off
+# runs in the background beside the next layout, with its log under
+# build/signoff_logs/. Every part runs even when another fails, and the
+# target fails if any did. SIGNOFF_FLAGS can add --record after a change
+# that moves the figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt
-	status=0; \
+SIGNOFF_LOGS   = $(ROOT)/build/signoff_logs
+SIGNOFF_PARTS  = $(DESIGN) $(ECO_REVISIONS:%=$(DESIGN)_%)
+
+.PHONY: signoff signoff-base signoff-base-run $(ECO_REVISIONS:%=%-signoff-run) signoff-summary
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt; then \
+	    $(MAKE) --no-print-directory signoff-base-run > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & \
+	    for revision in $(ECO_REVISIONS); do \
+	        if $(MAKE) --no-print-directory $$revision-layout $$revision-loop-report; then \
+	            $(MAKE) --no-print-directory $$revision-signoff-run > $(SIGNOFF_LOGS)/$(DESIGN)_$$revision.log 2>&1 & \
+	        else \
+	            echo "layout of $(DESIGN)_$$revision failed" > $(SIGNOFF_LOGS)/$(DESIGN)_$$revision.log; \
+	            echo 1 > $(SIGNOFF_LOGS)/$(DESIGN)_$$revision.status; \
+	        fi; \
+	    done; \
+	    wait; \
+	else \
+	    echo "layout of $(DESIGN) failed" > $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	    echo 1 > $(SIGNOFF_LOGS)/$(DESIGN).status; \
+	fi; \
+	echo "make signoff wall time $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory signoff-summary
+
+# One line a part: its verdict, the own checks' result and the log
+signoff-summary:
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    log=$(SIGNOFF_LOGS)/$$part.log; \
+	    verdict=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -n 1); \
+	    checks=$$(grep -h '^OWN CHECKS ' $$log 2>/dev/null | tail -n 1); \
+	    result=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo 1); \
+	    echo "$$part: $${verdict:-no signoff verdict}; $${checks:-OWN CHECKS not run}; exit $$result; log $$log"; \
+	    [[ "$$result" == 0 ]] || status=1; \
+	done; \
+	exit $$status
+
+# The base alone, as before the revisions: layout, signoff and own checks
+signoff-base: $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt
+	$(MAKE) --no-print-directory signoff-base-run
+
+# The runs themselves, with no prerequisites, so that a run in the
+# background never looks at the stages that another make is building
+signoff-base-run:
+	@status=0; checks=PASS; \
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROOT)/build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || { status=1; checks=FAIL; }; \
+	echo "OWN CHECKS $$checks $(DESIGN)"; \
+	mkdir -p $(SIGNOFF_LOGS); echo $$status > $(SIGNOFF_LOGS)/$(DESIGN).status; \
+	exit $$status
+
+$(ECO_REVISIONS:%=%-signoff-run): %-signoff-run:
+	@status=0; checks=PASS; \
+	cd $(ROOT) && signoff run signoff/$(DESIGN)_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROOT)/build/signoff/$(DESIGN)_$* || status=1; \
+	$(MAKE) --no-print-directory $*-own-checks || { status=1; checks=FAIL; }; \
+	echo "OWN CHECKS $$checks $(DESIGN)_$*"; \
+	mkdir -p $(SIGNOFF_LOGS); echo $$status > $(SIGNOFF_LOGS)/$(DESIGN)_$*.status; \
 	exit $$status

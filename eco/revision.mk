@@ -23,7 +23,7 @@ $(ECO_REVISIONS:%=%-loop-report): %-loop-report: $(ROOT)/build/$(DESIGN)_%/repor
 $(ECO_DIRS:%=%/stamps/layout): $(ROOT)/build/$(DESIGN)_%/stamps/layout: FORCE \
         | $(REVISION_BASE)/6_final.odb $(ROOT)/build/$(DESIGN)_%/1_synth.v
 	@cd $(ROOT) && $(STAMP) $@ $(REVISION_BASE)/6_final.odb $(REVISION_SPEFS) $(REVISION_EDIT) \
-	    flow/scripts/revision.tcl $(BACKEND_SCRIPTS)
+	    flow/scripts/revision.tcl flow/scripts/eco_route.tcl $(BACKEND_SCRIPTS)
 
 # A failed session leaves no database, since it is written before the
 # extraction and the netlist
@@ -99,8 +99,4 @@ eco-checks-bad:
 # ---------------------------------------------------------------- sign-off
 # The command and the own checks both run even when the other fails
 $(ECO_REVISIONS:%=%-signoff): %-signoff: $(ROOT)/build/$(DESIGN)_%/6_final.gds $(ROOT)/build/$(DESIGN)_%/reports/decision_loop.rpt
-	status=0; \
-	cd $(ROOT) && signoff run signoff/$(DESIGN)_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    --out $(ROOT)/build/signoff/$(DESIGN)_$* || status=1; \
-	$(MAKE) --no-print-directory $*-own-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory $*-signoff-run

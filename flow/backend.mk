@@ -69,7 +69,7 @@ $(BUILD)/8_route.spef: $(STAMPS)/extract
 	$(STAGE) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 
 $(STAMPS)/eco: FORCE | $(BUILD)/8_route.spef
-	@$(STAMP) $@ $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/scripts/eco.tcl $(BACKEND_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(BACKEND_SCRIPTS)
 
 $(BUILD)/8_eco.odb: $(STAMPS)/eco
 	$(STAGE) $(ROOT)/flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
@@ -116,34 +116,63 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
 
 # ---------------------------------------------------------------- views
-VIEWS = $(BUILD)/views
+# The hand-off views of each revision, under its build folder's views/:
+# database, GDS, abstract LEF, a timing model at SS, TT and FF, netlist,
+# SPEF of each corner and the SDC of each mode. make views builds them for
+# the base and every ECO revision from their final databases (made first
+# where out of date); make eco1-views builds one revision's set.
+VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
+VIEW_BUILD  ?= $(BUILD)
+VIEW_NAME   ?= $(DESIGN)
+VIEWS        = $(VIEW_BUILD)/views
+VIEW_STAGE   = cd $(ROOT) && PROJECT_ROOT=$(ROOT) BUILD_DIR=$(VIEW_BUILD) VIEW_NAME=$(VIEW_NAME) \
+               VIEW_CORNERS="$(VIEW_CORNERS)" $(OPENROAD)
 
-views: $(VIEWS)/$(DESIGN).lef \
-       $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).gds
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 
-# One openroad session for each corner's timing model
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/scripts/write_views.tcl
+.PHONY: view-files $(ECO_REVISIONS:%=%-views)
+
+views:
+	$(MAKE) --no-print-directory view-files VIEW_BUILD=$(BUILD) VIEW_NAME=$(DESIGN)
+	$(foreach revision,$(ECO_REVISIONS),$(MAKE) --no-print-directory $(revision)-views;)
+
+$(ECO_REVISIONS:%=%-views): %-views:
+	$(MAKE) --no-print-directory view-files VIEW_BUILD=$(ROOT)/build/$(DESIGN)_$* VIEW_NAME=$(DESIGN)_$*
+
+VIEW_FILES = $(VIEWS)/$(VIEW_NAME).odb $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
+
+view-files: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# One openroad session for each corner's timing model; the abstract comes
+# from the first corner's session
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEW_BUILD)/6_final.odb flow/scripts/write_views.tcl
 	mkdir -p $(VIEWS)
-	export VIEW_CORNER=$*; $(STAGE) $(ROOT)/flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS)/write_views_$*.log
+	export VIEW_CORNER=$*; $(VIEW_STAGE) $(ROOT)/flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS)/write_views_$*.log
 
-# The abstract comes from the first corner's session
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_$(firstword $(CORNERS)).lib
+$(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/$(VIEW_NAME)_$(firstword $(VIEW_CORNERS)).lib
 	test -f $@
 
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEW_BUILD)/6_final.odb flow/scripts/write_mode_sdc.tcl constraints/%.sdc
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final_$*.spef $@
+	export VIEW_MODE=$*; $(VIEW_STAGE) $(ROOT)/flow/scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEWS)/write_sdc_$*.log
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+$(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEW_BUILD)/6_final.odb
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.v $@
+	cp $(VIEW_BUILD)/6_final_$*.spef $@
 
-$(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.odb
+$(VIEWS)/$(VIEW_NAME).v: $(VIEW_BUILD)/6_final.odb
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.sdc $@
+	cp $(VIEW_BUILD)/6_final.v $@
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(VIEW_NAME).odb: $(VIEW_BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEW_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 

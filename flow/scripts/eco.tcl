@@ -130,54 +130,16 @@ puts [format "ECO cells added %d, resized %d, moved %d, removed %d; nets reroute
 global_route -end_incremental -congestion_report_file [file join $reports 8_eco_congestion.rpt]
 
 # ---------------------------------------------------------------- detailed route
-# With no net changed the routed wires stand as they are. The router can
-# stop with DRT-1231 on a pin that has lost its access point; on the routed
-# design of run R1 it did so in its third pass, on the scan input of a flop
-# whose net a hold buffer had changed. The nets of that cell then lose their
-# wires as well and the router starts again, three times at most.
-set drc_report [file join $reports 8_eco_drc.rpt]
-file delete $drc_report
-set attempts 0
-while {$rerouted} {
-    incr attempts
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc           $drc_report \
-            -drc_report_iter_step 10 \
-            -verbose              1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
-        error "ECO detailed route failed: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "ECO detailed route failed on $inst_name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "ECO router stopped on a pin of $inst_name without access; its nets are routed again"
+# With no net changed the routed wires stand as they are
+source [file join $::env(PROJECT_ROOT) flow scripts eco_route.tcl]
+if {$rerouted} {
+    eco_detailed_route $block [file join $reports 8_eco_drc.rpt] ECO
+} else {
+    puts "ECO detailed route attempts 0"
+    puts "ECO router violations 0"
 }
-puts "ECO detailed route attempts $attempts"
 check_placement -verbose
 check_antennas -report_file [file join $reports 8_eco_antennas.rpt]
-
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} { incr violations }
-    }
-    close $channel
-}
-puts "ECO router violations $violations"
 
 write_db [file join $build_dir 8_eco.odb]
 puts "ECO done after [expr {[clock seconds] - $start}] s"

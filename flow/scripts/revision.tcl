@@ -170,24 +170,14 @@ if {[info exists ::env(REV_STOP)] && $::env(REV_STOP) eq "global_route"} {
 }
 
 # ---------------------------------------------------------------- detailed route
-set drc_report [file join $reports 8_eco_drc.rpt]
-file delete $drc_report
-detailed_route \
-    -output_drc           $drc_report \
-    -drc_report_iter_step 10 \
-    -verbose              1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $channel
+# With no net changed the routed wires stand as they are
+source [file join $project_root flow scripts eco_route.tcl]
+if {[dict size $touched]} {
+    eco_detailed_route $block [file join $reports 8_eco_drc.rpt] "REVISION $revision"
+} else {
+    puts "REVISION $revision detailed route attempts 0"
+    puts "REVISION $revision router violations 0"
 }
-puts "REVISION $revision router violations $violations"
 puts "REVISION $revision detailed route done after [expr {[clock seconds] - $start}] s"
 
 # ---------------------------------------------------------------- fill

@@ -22,6 +22,10 @@ done
 hash="$(for file in "$@"; do echo "${file}"; sha256sum < "${file}"; done | sha256sum | cut -d' ' -f1)"
 
 mkdir -p "$(dirname "${stamp}")"
+# Written by rename, so that a make running beside this one never reads a
+# half-written stamp and takes it for a change
 if [[ ! -f "${stamp}" ]] || [[ "$(cat "${stamp}")" != "${hash}" ]]; then
-    echo "${hash}" > "${stamp}"
+    temporary="$(mktemp "${stamp}.XXXXXX")"
+    echo "${hash}" > "${temporary}"
+    mv -f "${temporary}" "${stamp}"
 fi
