@@ -210,8 +210,10 @@ OKAY.
 5.1 Register map
 ----------------
 
-All registers are in the ``aclk`` domain. The map is given below. Unused bits
-read 0 and ignore writes.
+All registers of the base map are in the ``aclk`` domain. The two registers
+of the ECO 2 revision at 0x040 and 0x044 are core registers in the ``clk``
+domain, read through the ``aclk`` read-data flops (section 5.7). The map is
+given below. Unused bits read 0 and ignore writes.
 
 =============  ===============  ============  ==================================
 Offset         Name             Reset         Contents

@@ -616,11 +616,14 @@ Hold uncertainty               8 ps
 Both periods (``shift``)       10 ns
 =============================  =================================================
 
-The decision loop keeps at least 45 ps of setup slack at SS, as a reserve
-for ECO 1 (section 10.1). ``make loop-report`` measures it on the final
-extraction, and run S3 gave +118.3 ps at the tightest of the 20 register
-groups. Paths that ECO 1 makes live are constant in the base and untimed
-there, so the revision's own sign-off gives the figure that counts.
+The decision loop keeps at least 45 ps of setup slack at SS on the base, as
+a reserve for ECO 1 (section 10.1). ``make loop-report`` measures it on the
+final extraction in 21 register groups: the vote and decision registers of
+each of the 10 engines, and the window unit's total registers, where the
+eleventh ``vote_sum`` copy ends. Paths that ECO 1 makes live are constant in
+the base and untimed there, so the measure that counts is the same report
+on the ECO 1 revision's own extraction (``make eco1-loop-report``), where
+every group must keep 0 ps or more, together with that revision's sign-off.
 
 7.2 Port budgets in func
 ------------------------
@@ -1177,10 +1180,14 @@ below.
 * A read in the cycle in which OCC_COUNT or OCC_LAST changes returns the old or
   the new value, and the order is free.
 
-The counter adds 16 flops, the final count 16 more, and the read path two
-more words of the read multiplexer, well inside 1% of instances. The free
-addresses of the base read as 0, and the region around the register file and
-output stage keeps free sites.
+The patched netlist has 34 new flops: the counter's 16 and the final
+count's 16 on ``clk``, in the configuration copy under its stripe clock, and
+``s_axi_rdata[14]`` and ``[15]`` on ``aclk``, which the base ties low since
+bits 14 and 15 are reserved in every register of its map. The read path
+adds two words to the read multiplexer. The whole change stays inside 1% of
+instances. The free addresses of the base read as 0. The new flops and
+their cones go to free sites beside the configuration copy's registers and
+the read-data flops, where their loads and leaves are.
 In the base revision, 0x040 and 0x044 read 0.
 
 10.3 Procedure
@@ -1203,8 +1210,9 @@ rebuilt from it. The steps are the same for both changes.
    registers and the read-data registers of the AXI port) from the patched
    netlist into the database, and sweeps the base gates that are left
    without loads.
-3. New cells are placed on free sites beside their loads, the register file
-   and the output stage, with every other cell locked. No clock buffer is
+3. New cells are placed on free sites beside their loads (for ECO 2, the
+   configuration copy's registers and the read-data flops), with every other
+   cell locked. No clock buffer is
    added. New flops join the nearest leaf of their own gated branch, and are
    stitched into the chain of their domain that passes nearest, between two
    of its flops on the same leaf, so that the chain gains no hop between
@@ -1220,4 +1228,6 @@ rebuilt from it. The steps are the same for both changes.
 
 The centre-bit paths of ECO 1 were constant in the base and are timed for
 the first time in the revision. The decision loop's slack at SS on the
-base's extraction (``make loop-report``) is the margin that ECO 1 may use.
+base's extraction (``make loop-report``) is the margin that ECO 1 may use;
+the same report on the revision's own extraction (``make eco1-loop-report``)
+is the measure of ECO 1 itself.

@@ -11,8 +11,9 @@ set reserve 45.0
 # ---------------------------------------------------------------- register groups
 # The vote step ends at the carry-save registers of the vote sum, the
 # decision step (threshold compare and mask update) at the candidate,
-# voting and remainder registers. The window unit's total feeds the
-# half-total that starts each median.
+# voting and remainder registers. The window unit's total, whose adder is
+# the eleventh vote_sum copy that ECO 1 rewires, ends at its sum and carry
+# registers and feeds the half-total that starts each median.
 set groups {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -21,10 +22,12 @@ foreach inst [$block getInsts] {
         dict lappend groups [list $engine vote] $inst
     } elseif {[regexp {^(g_lane\[\d+\]\.u_median_lane\.u_engine_[uv])\.(candidates|voting|remainder)\[} $name -> engine]} {
         dict lappend groups [list $engine decision] $inst
+    } elseif {[regexp {^u_window_unit\.total_(sum|carry)\[} $name]} {
+        dict lappend groups [list u_window_unit total] $inst
     }
 }
-if {[dict size $groups] != 20} {
-    error "expected the vote and decision registers of 10 engines, found [dict size $groups] groups"
+if {[dict size $groups] != 21} {
+    error "expected the vote and decision registers of 10 engines and the window unit's total registers, found [dict size $groups] groups"
 }
 
 # ---------------------------------------------------------------- slack
