@@ -53,7 +53,9 @@ lines.append("")
 
 # ---------------------------------------------------------------- congestion
 lines.append("Global-route congestion (flow logs, total line of each report)")
-for log in ("7_groute.log", "8_eco.log"):
+# The base's global route and repair round, or a revision's own session
+flow_logs = ("7_groute.log", "8_eco.log") if (flow_build / "7_groute.log").exists() else ("6_final.log",)
+for log in flow_logs:
     log_path = flow_build / log
     if not log_path.exists():
         lines.append(f"  {log}: not present")
