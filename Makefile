@@ -225,3 +225,24 @@ $(ECO_REVISIONS:%=%-signoff-run): %-signoff-run:
 	echo "OWN CHECKS $$checks $(DESIGN)_$*"; \
 	mkdir -p $(SIGNOFF_LOGS); echo $$status > $(SIGNOFF_LOGS)/$(DESIGN)_$*.status; \
 	exit $$status
+
+# ---------------------------------------------------------------- release
+# The release bars of the signoff command for every part, on what make
+# signoff built; the three runs go side by side, each with its log under
+# build/signoff_logs/, and the target fails if any does
+RELEASE_JOBS ?= 5
+.PHONY: release
+release:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for part in $(SIGNOFF_PARTS); do \
+	    ( cd $(ROOT) && signoff run signoff/$$part.toml --release -j $(RELEASE_JOBS) \
+	        --out $(ROOT)/build/signoff/release_$$part > $(SIGNOFF_LOGS)/release_$$part.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/release_$$part.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo "$$part: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/release_$$part.log | tail -n 1); log $(SIGNOFF_LOGS)/release_$$part.log"; \
+	    [[ "$$(cat $(SIGNOFF_LOGS)/release_$$part.status)" == 0 ]] || status=1; \
+	done; \
+	exit $$status
