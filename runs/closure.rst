@@ -187,6 +187,21 @@ and its DRC and LVS passed; the router's count was not explained further in
 this pass and stays an open point of the ECO stage, together with its run
 time.
 
+The router's report of S3 (``reports/8_eco_drc.rpt``, 743 markers) was then
+sorted by the nets it names: 601 markers (81%) name a clock-tree net
+(``clknet_*``, the SRAM and ``aclk`` delay chains, gated-branch nets), none
+of which the stage had changed; the other 142 name signal nets or cells. The
+tree's nets carry the tree's non-default rule (double spacing), while
+sign-off judges the layer rules of the technology LEF. In the second
+attempt, the third pass ended at 745 markers after 3.4 minutes; from the
+fourth pass on, each pass took a few seconds and the count stayed at 743 or
+744, so the router no longer ripped up these unchanged nets. A possible
+cause is that the router, reading the routed clock wires back from the
+database, measures them against the non-default spacing to the rails and
+neighbouring pins. No run has tested this, since each trial needs a detailed
+route of about 25 GB. The DRT-1231 retry is now shared by the ECO stage and
+the revision session (``flow/scripts/eco_route.tcl``).
+
 8 Decision-loop reserve
 =======================
 
