@@ -190,15 +190,16 @@ time.
 The router's report of S3 (``reports/8_eco_drc.rpt``, 743 markers) was then
 sorted by the nets it names: 601 markers (81%) name a clock-tree net
 (``clknet_*``, the SRAM and ``aclk`` delay chains, gated-branch nets), none
-of which the stage had changed; the other 142 name signal nets or cells. The
-tree's nets carry the tree's non-default rule (double spacing), while
-sign-off judges the layer rules of the technology LEF. In the second
-attempt, the third pass ended at 745 markers after 3.4 minutes; from the
-fourth pass on, each pass took a few seconds and the count stayed at 743 or
-744, so the router no longer ripped up these unchanged nets. A possible
-cause is that the router, reading the routed clock wires back from the
-database, measures them against the non-default spacing to the rails and
-neighbouring pins. No run has tested this, since each trial needs a detailed
+of which the stage had changed; the other 142 name signal nets or cells. A
+session on the routed database of S3 found 157 nets with the tree's
+non-default rule (double spacing: 36 nm on M2 and M3, 48 nm on M4 and M5),
+and 331 markers name one of them; sign-off judges the technology LEF's own
+rules. In the second attempt, the third pass ended at 745 markers after 3.4
+minutes; from the fourth pass on, each pass took a few seconds and the count
+stayed at 743 or 744, so the router no longer ripped up these unchanged
+nets. The non-default rule can account for at most 331 of the markers, and
+the cause of the others, which name leaf nets of the tree and signal nets,
+is not known. No run has tested either, since each trial needs a detailed
 route of about 25 GB. The DRT-1231 retry is now shared by the ECO stage and
 the revision session (``flow/scripts/eco_route.tcl``).
 
