@@ -15,9 +15,11 @@ the block's sign-off to hold. Ports and registers are specified in
 *Snare-OFR interface*, and the block's design in *Snare-OFR specification*.
 
 Limits are the specification's. Every measured figure names the run that
-produced it. Runs are recorded in ``runs/`` (``runs/README.rst``), and the
-base's sign-off figures come from run S2 on the routed database of run E1
-(``runs/first_signoff.rst``).
+produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures of all
+three revisions come from run S5, one ``make signoff`` from a clean checkout
+that built the base and both ECO revisions and signed off each
+(``runs/closure.rst`` for the base, ``runs/revisions.rst`` for the
+revisions).
 
 
 1 Instances
@@ -31,8 +33,9 @@ from its east edge. The main figures of the block are given below.
 ==========================  =================================================
 Item                        Value
 ==========================  =================================================
-Die                         238.572 x 159.030 um, 37,940 um2 (S2)
-Standard cells              68,588 placed, taps, fill and macros excluded (S2)
+Die                         238.572 x 159.030 um, 37,940 um2 (S5)
+Standard cells              62,365 placed in the base, taps, fill and
+                            macros excluded (S5)
 Macros                      Nine SRAMs (four ``fakeram_256x128``, four
                             ``fakeram7_256x34``, one ``fakeram7_256x32``)
 Routing layers              M1 to M7
@@ -101,22 +104,22 @@ block tolerates is therefore not yet measured.
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, not from the clock port. The top must time its side
 against the block's clock latency, which is given below for mode ``func``
-(S2, the same in ``shift``).
+(S5 base, the same in ``shift``).
 
 =========================================  ========  ========  ========
 Item                                       SS        TT        FF
 =========================================  ========  ========  ========
-Mean arrival at the registers, ``clk``     328.7 ps  244.6 ps  197.3 ps
-Mean arrival at the registers, ``aclk``    346.8 ps  254.8 ps  201.4 ps
-Port registers from the mean, ``clk``      36.6 ps   28.9 ps   24.5 ps
-Port registers from the mean, ``aclk``     3.5 ps    2.9 ps    3.3 ps
+Mean arrival at the registers, ``clk``     342.4 ps  252.9 ps  203.1 ps
+Mean arrival at the registers, ``aclk``    371.1 ps  272.7 ps  215.5 ps
+Port registers from the mean, ``clk``      33.8 ps   25.1 ps   20.4 ps
+Port registers from the mean, ``aclk``     2.9 ps    2.7 ps    3.1 ps
 =========================================  ========  ========  ========
 
 The registers on port paths must lie within 45.5 ps of the mean on ``clk``
 and within 90.9 ps on ``aclk``, 5% of each period. At SS the latest sink is
-at 400.3 ps on ``clk`` and 373.4 ps on ``aclk``, against a limit of 455 ps,
-and the mean arrivals of the two trees are 17.2 ps apart against 30 ps (S2,
-own checks).
+at 418.4 ps on ``clk`` and 399.9 ps on ``aclk``, against a limit of 455 ps,
+and the mean arrivals of the two trees are 28.5 ps apart against 30 ps (S5
+base, own checks).
 
 3.2 Test mode
 -------------
@@ -140,8 +143,8 @@ on it. It is also the test enable of every clock gate.
 
 Scan is full, in 16 chains that never mix clock domains. Chains 0 to 14 are
 clocked by ``clk`` and chain 15 by ``aclk``. In the base the chains hold
-10,465 flops, 285 to 679 a chain (S2), with chains 0 to 14 at 678 or 679 and
-chain 15 at 285 (P8). The chains of revision ``snare_ofr_eco2`` differ
+10,465 flops, 285 to 679 a chain (S5 scan shift check), with chains 0 to 14
+at 678 or 679 and chain 15 at 285. The chains of revision ``snare_ofr_eco2`` differ
 (section 9).
 
 
@@ -278,11 +281,11 @@ The figures are given below.
 =======================================  ============  ====
 Item                                     Value         Run
 =======================================  ============  ====
-Power of one instance                    56.3 mW       S2
-SRAMs                                    47.4 mW       S2
-Standard cells and clock trees           8.9 mW        S2
-Supply current of one instance at 0.7 V  About 80 mA   S2
-Power of both instances                  112.6 mW      S2
+Power of one instance                    56.4 mW       S5
+SRAMs                                    47.4 mW       S5
+Standard cells and clock trees           9.0 mW        S5
+Supply current of one instance at 0.7 V  About 81 mA   S5
+Power of both instances                  112.9 mW      S5
 =======================================  ============  ====
 
 7.2 Static IR drop
@@ -298,8 +301,8 @@ drop and the share that it leaves to the top's grid are given below.
 Rail   Block limit     Measured in block   Left to the top's    Run
                                            grid of a 2% total
 =====  ==============  ==================  ===================  ====
-VDD    2% (14 mV)      1.26% (8.83 mV)     0.74% (5.2 mV)       S2
-VSS    2% (14 mV)      1.23% (8.59 mV)     0.77% (5.4 mV)       S2
+VDD    2% (14 mV)      1.26% (8.84 mV)     0.74% (5.2 mV)       S5
+VSS    2% (14 mV)      1.23% (8.60 mV)     0.77% (5.4 mV)       S5
 =====  ==============  ==================  ===================  ====
 
 The supply pins are the block's M7 straps, 22 for each net, 0.544 um wide at
@@ -316,7 +319,7 @@ both rails at forward SRAM 3 (``u_window_unit.g_forward_array[3]``), at about
 ==========
 
 The top's process and thermal monitor takes the north-east corner of the
-block. The keep-out in the layout of run E1 (S2) is given below.
+block. The keep-out in the layout of run S5 is given below.
 
 ====================  ===================================================
 Item                  Value

@@ -264,3 +264,49 @@ Flat timing, hold                          -6.8 ps         +3.2 ps
 
 The excerpts are in ``excerpts_S4.txt``, the figures in ``signoff.csv``, and
 ``snare_ofr_routed.png`` shows the database of S4.
+
+
+10 The whole run from an empty build folder (S5)
+================================================
+
+S5 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout
+of e7a23b9 with an empty ``build/``, started at 21:21:49. It was
+fast-forwarded to b2bbdf8 at 21:50:38, during the base's global route; that
+step changed the loop report (a 21st group), the ECO 2 sign-off file and
+documents, none of which a base stage reads. Since e7a23b9, ``make signoff``
+also lays out and signs off both ECO revisions (``revisions.rst``). The base
+part of S5 is summarized below.
+
+=================================  ==========  ===============================
+Stage                              Time        Result
+=================================  ==========  ===============================
+Synthesis to placement             about 11 m  placed at 21:32:52
+Clock trees                        337 s
+Global route and repair            461 s       0 overflow
+Detailed route                     3,554 s     0 router violations
+Extraction for the ECO round       33 s
+ECO round                          3,831 s     149 added, 3 resized, 0 moved,
+                                               304 nets rerouted; DRT-1231
+                                               once, then 743 markers
+Finish, GDS and loop report        about 3 m   layout done at 23:54:48
+Sign-off and own checks            about 28 m  SIGNOFF PASS, own checks PASS
+=================================  ==========  ===============================
+
+The base layout took 9,179 s from the start. Every stage repeated S3 at the
+same thread count: the ECO round added the same 149 cells, stopped on
+DRT-1231 at the same pin and settled at the same 743 markers, in 3,831 s
+against 4,785 s in S3 (which ran beside other work). The sign-off figures
+are those of S4: setup +14.5 ps at SS, hold +6.0 ps at FF, register
+clock-pin slew 31.0 ps at TT, port registers 33.8 ps from the ``clk`` mean,
+IR drop 1.26% and 1.23%, power 56.4 mW. The own checks passed:
+floorplan-final, four-state, scan shift of all 16 chains (10,465 flops),
+clock tree (``clk`` 418.4 ps, ``aclk`` 399.9 ps, offset 28.5 ps at SS) and
+flat timing in both modes at SS, TT and FF (setup +11.9 ps, hold +3.2 ps).
+``make loop-report`` gave +118.3 ps at the tightest of 21 groups (the window
+unit's total +218.6 ps). The figures of ``signoff.csv`` did not change.
+
+The ECO 1 revision's session, which started from the base's final database
+rather than from the routed one, routed its 97 changed nets to 0 router
+violations in four passes (604, 289, 287, 0), while the base's ECO round
+from ``8_route.odb`` kept its 743 markers (section 7).
+
