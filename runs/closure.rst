@@ -310,3 +310,43 @@ rather than from the routed one, routed its 97 changed nets to 0 router
 violations in four passes (604, 289, 287, 0), while the base's ECO round
 from ``8_route.odb`` kept its 743 markers (section 7).
 
+
+
+11 The release run (S6)
+=======================
+
+S6 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout
+of 0d0e5be with an empty ``build/``, on a replacement machine of the same
+kind, started at 01:30:29. No commit was brought into its checkout while it
+ran. It builds the base, then both ECO revisions from the base's final
+database (``revisions.rst``), and runs sign-off and the own checks of all
+three. Its base part is summarized below, with the stage ends read from the
+databases' times.
+
+=================================  ==========  ===============================
+Stage                              Time        Result
+=================================  ==========  ===============================
+Synthesis to placement             717 s       placed at 01:42:26
+Clock trees                        309 s
+Global route and repair            468 s       0 overflow
+Detailed route                     3,298 s     0 router violations
+Extraction for the ECO round       34 s
+ECO round                          4,088 s     149 added, 3 resized, 0 moved,
+                                               304 nets rerouted; DRT-1231
+                                               once, then 743 markers
+Finish, GDS and loop report        192 s       layout done at 04:02:33
+Sign-off and own checks            1,497 s     SIGNOFF PASS (27 passed), own
+                                               checks PASS, at 04:27:30
+=================================  ==========  ===============================
+
+The base layout took 9,124 s. Every figure repeated S5: the same 149 cells
+in the ECO round, DRT-1231 at the same pin, the same 743 markers; setup
++14.5 ps at SS, hold +6.0 ps at FF, register clock-pin slew 31.0 ps at TT,
+loop report +118.3 ps at the tightest of 21 groups, and the own checks with
+the same figures (scan shift of 10,465 flops in chains of 285 to 679, clock
+tree ``clk`` 418.4 ps, ``aclk`` 399.9 ps, offset 28.5 ps, flat timing setup
++11.9 ps and hold +3.2 ps). ``--record`` left ``signoff.csv``'s base rows as
+they were. The base's sign-off ran beside the ECO 1 revision's session, as
+``make signoff`` schedules it.
+Its report excerpts are ``excerpts_S6_snare_ofr.txt``; those of S5's base
+were the same line for line apart from the run's name, and are not kept.
