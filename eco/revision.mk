@@ -10,7 +10,7 @@ REVISION_BASE  ?= $(BUILD)
 REVISION_SPEFS  = $(foreach corner,$(CORNERS),$(REVISION_BASE)/6_final_$(corner).spef)
 
 # The edits read both netlists, and ECO 2 its cone script
-REVISION_EDIT   = $(REVISION_BASE)/1_synth.v $(ECO_DIR)/1_synth.v eco/$*.tcl $(sort $(wildcard eco/*.py))
+REVISION_EDIT   = $(REVISION_BASE)/1_synth.v $(ECO_DIR)/1_synth.v eco/$*.tcl $(wildcard eco/$*_repair.tcl) $(sort $(wildcard eco/*.py))
 
 .PHONY: $(ECO_REVISIONS:%=%-layout) $(ECO_REVISIONS:%=%-signoff) $(ECO_REVISIONS:%=%-own-checks) \
         $(ECO_REVISIONS:%=%-loop-report) eco-checks-bad
@@ -33,6 +33,27 @@ $(ECO_DIRS:%=%/6_final.odb): $(ROOT)/build/$(DESIGN)_%/6_final.odb: $(ROOT)/buil
 	    $(OPENROAD) $(ROOT)/flow/scripts/revision.tcl 2>&1 | tee $(ECO_DIR)/6_final.log \
 	    || { rm -f $@; exit 1; }
 	test -f $@
+	$(if $(filter $*,$(REPAIRED_REVISIONS)),$(call repair_round,$*))
+
+# ---------------------------------------------------------------- repair round
+# A revision listed here gets a second session of revision.tcl on its own
+# routed database and extraction, with eco/REVISION_repair.tcl as the edit
+# (timing repair), written into repair/ and then moved over the first
+# session's files. ECO 2 is listed: its cones load the base's worst path,
+# which missed setup by 35.2 ps at SS after its first session in run S6.
+# ECO 1 met every corner after its first session and is not listed.
+REPAIRED_REVISIONS = eco2
+REPAIR_FILES       = 6_final.odb 6_final.def 6_final.v 6_final.sdc \
+                     $(foreach corner,$(CORNERS) typical,6_final_$(corner).spef)
+
+define repair_round
+cd $(ROOT) && PROJECT_ROOT=$(ROOT) BUILD_DIR=$(ECO_DIR) LANES=$(LANES) DONT_USE_CELLS="$(DONT_USE)" \
+    REV=$1_repair REV_DIR=$(ECO_DIR)/repair \
+    $(OPENROAD) $(ROOT)/flow/scripts/revision.tcl 2>&1 | tee $(ECO_DIR)/6_final_repair.log \
+    || { rm -f $@; exit 1; }
+cd $(ECO_DIR)/repair && for file in $(REPAIR_FILES); do test -f $$file || { rm -f $@; exit 1; }; done
+cd $(ECO_DIR) && for file in $(REPAIR_FILES); do mv repair/$$file $$file; done
+endef
 
 # ---------------------------------------------------------------- GDS
 # As the base's, with the KLayout technology's LEF paths relative to the
