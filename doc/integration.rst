@@ -16,7 +16,7 @@ the block's sign-off to hold. Ports and registers are specified in
 
 Limits are the specification's. Every measured figure names the run that
 produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures of all
-three revisions come from run S5, one ``make signoff`` from a clean checkout
+three revisions come from run S6, one ``make signoff`` from a clean checkout
 that built the base and both ECO revisions and signed off each
 (``runs/closure.rst`` for the base, ``runs/revisions.rst`` for the
 revisions).
@@ -33,9 +33,9 @@ from its east edge. The main figures of the block are given below.
 ==========================  =================================================
 Item                        Value
 ==========================  =================================================
-Die                         238.572 x 159.030 um, 37,940 um2 (S5)
+Die                         238.572 x 159.030 um, 37,940 um2 (S6)
 Standard cells              62,365 placed in the base, taps, fill and
-                            macros excluded (S5)
+                            macros excluded (S6)
 Macros                      Nine SRAMs (four ``fakeram_256x128``, four
                             ``fakeram7_256x34``, one ``fakeram7_256x32``)
 Routing layers              M1 to M7
@@ -98,13 +98,34 @@ a synchronous path in one ``clk`` period.
 
 The constraints assume no phase error between the two clock ports, so any
 error that the top leaves is taken from the slack of the paths between the
-domains. That slack has not been reported on its own, and the error that the
-block tolerates is therefore not yet measured.
+domains. ``make crossing-report`` reports that slack in mode ``func`` on the
+final extraction, one corner a session, and gives the figures below for the
+base of run S6 (CROSSING_RUN_NOTE).
+
+====================================  ==========  ==========
+Paths and check                       SS          FF
+====================================  ==========  ==========
+``clk`` to ``aclk``, setup            +411.9 ps   +634.0 ps
+``clk`` to ``aclk``, hold             +42.7 ps    +11.3 ps
+``aclk`` to ``clk``, setup            +14.5 ps    +383.4 ps
+``aclk`` to ``clk``, hold             +104.2 ps   +42.1 ps
+====================================  ==========  ==========
+
+An ``aclk`` edge that reaches the block's port late, against ``clk``,
+shortens the ``aclk`` to ``clk`` setup and the ``clk`` to ``aclk`` hold, so
+the block absorbs 14.5 ps of late ``aclk`` at SS and 11.3 ps at FF. An early
+``aclk`` edge shortens the ``clk`` to ``aclk`` setup and the ``aclk`` to
+``clk`` hold, and the block absorbs 104.2 ps at SS and 42.1 ps at FF. These
+slacks are after the constraints' 27 ps of setup and 8 ps of hold
+uncertainty. The top must therefore hold ``aclk`` at the block's port
+between 42.1 ps early and 11.3 ps late against ``clk``. The worst ``aclk``
+to ``clk`` setup path, ``u_axi_regs.start_pending`` to the configuration
+copy, is also the block's worst setup path at SS.
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, not from the clock port. The top must time its side
 against the block's clock latency, which is given below for mode ``func``
-(S5 base, the same in ``shift``).
+(S6 base, the same in ``shift``).
 
 =========================================  ========  ========  ========
 Item                                       SS        TT        FF
@@ -118,7 +139,7 @@ Port registers from the mean, ``aclk``     2.9 ps    2.7 ps    3.1 ps
 The registers on port paths must lie within 45.5 ps of the mean on ``clk``
 and within 90.9 ps on ``aclk``, 5% of each period. At SS the latest sink is
 at 418.4 ps on ``clk`` and 399.9 ps on ``aclk``, against a limit of 455 ps,
-and the mean arrivals of the two trees are 28.5 ps apart against 30 ps (S5
+and the mean arrivals of the two trees are 28.5 ps apart against 30 ps (S6
 base, own checks).
 
 3.2 Test mode
@@ -143,7 +164,7 @@ on it. It is also the test enable of every clock gate.
 
 Scan is full, in 16 chains that never mix clock domains. Chains 0 to 14 are
 clocked by ``clk`` and chain 15 by ``aclk``. In the base the chains hold
-10,465 flops, 285 to 679 a chain (S5 scan shift check), with chains 0 to 14
+10,465 flops, 285 to 679 a chain (S6 scan shift check), with chains 0 to 14
 at 678 or 679 and chain 15 at 285. The chains of revision ``snare_ofr_eco2`` differ
 (section 9).
 
@@ -281,11 +302,11 @@ The figures are given below.
 =======================================  ============  ====
 Item                                     Value         Run
 =======================================  ============  ====
-Power of one instance                    56.4 mW       S5
-SRAMs                                    47.4 mW       S5
-Standard cells and clock trees           9.0 mW        S5
-Supply current of one instance at 0.7 V  About 81 mA   S5
-Power of both instances                  112.9 mW      S5
+Power of one instance                    56.4 mW       S6
+SRAMs                                    47.4 mW       S6
+Standard cells and clock trees           9.0 mW        S6
+Supply current of one instance at 0.7 V  About 81 mA   S6
+Power of both instances                  112.9 mW      S6
 =======================================  ============  ====
 
 7.2 Static IR drop
@@ -301,8 +322,8 @@ drop and the share that it leaves to the top's grid are given below.
 Rail   Block limit     Measured in block   Left to the top's    Run
                                            grid of a 2% total
 =====  ==============  ==================  ===================  ====
-VDD    2% (14 mV)      1.26% (8.84 mV)     0.74% (5.2 mV)       S5
-VSS    2% (14 mV)      1.23% (8.60 mV)     0.77% (5.4 mV)       S5
+VDD    2% (14 mV)      1.26% (8.84 mV)     0.74% (5.2 mV)       S6
+VSS    2% (14 mV)      1.23% (8.60 mV)     0.77% (5.4 mV)       S6
 =====  ==============  ==================  ===================  ====
 
 The supply pins are the block's M7 straps, 22 for each net, 0.544 um wide at
@@ -319,7 +340,7 @@ both rails at forward SRAM 3 (``u_window_unit.g_forward_array[3]``), at about
 ==========
 
 The top's process and thermal monitor takes the north-east corner of the
-block. The keep-out in the layout of run S5 is given below.
+block. The keep-out in the layout of run S6 is given below.
 
 ====================  ===================================================
 Item                  Value

@@ -8,9 +8,10 @@
 # that ECO 2 copies load base registers and nets on the base's worst path
 # (u_axi_regs.start_pending to the configuration copy's enable, +14.5 ps at
 # SS in the base), and their wires change its neighbours' routes, which took
-# that path to -35.2 ps at SS in run S6. Sizing, buffering and pin swaps
-# repair it on the extracted wires; unchanged cells stay locked, and only the
-# nets of changed cells are routed again. With no violation nothing changes.
+# that path to -35.2 ps at SS in run S6, with one new net over the slew
+# limit. Slew repair, then sizing, buffering and pin swaps, mend them on the
+# extracted wires; unchanged cells stay locked, and only the nets of changed
+# cells are routed again. With no violation nothing changes.
 
 set setup_margin 10
 set hold_margin  5

@@ -3,7 +3,7 @@
 # Clock trees, routing, finish, GDS and hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds views loop-report
+.PHONY: cts route eco finish gds views loop-report crossing-report
 
 # ---------------------------------------------------------------- corners
 # The platform's WC and BC Liberty lists in the three Vt flavours; the SRAM
@@ -175,6 +175,24 @@ $(VIEWS)/$(VIEW_NAME).odb: $(VIEW_BUILD)/6_final.odb
 $(VIEWS)/$(VIEW_NAME).gds: $(VIEW_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# ---------------------------------------------------------------- domain crossings
+# Slack of the paths between clk and aclk at SS and FF on the final
+# extraction, the phase error between the clock ports that the block absorbs
+crossing-report: $(BUILD)/reports/crossing.rpt
+
+$(BUILD)/reports/crossing.rpt: $(BUILD)/6_final.odb flow/scripts/report_crossing.tcl
+	mkdir -p $(dir $@)
+	rm -f $@.tmp
+	for corner in slow fast; do \
+	    cd $(ROOT) && PROJECT_ROOT=$(ROOT) CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_$$corner.spef \
+	        CHECK_MODE=func CHECK_CORNER=$$corner openroad -exit -no_splash -threads $(THREADS) \
+	        flow/scripts/report_crossing.tcl > $@.$$corner.log 2>&1; \
+	    grep -q "^CROSSING $$corner 4 of 4" $@.$$corner.log || { tail -5 $@.$$corner.log; exit 1; }; \
+	    grep '^CROSSING' $@.$$corner.log >> $@.tmp; \
+	done
+	mv $@.tmp $@
+	cat $@
 
 # ---------------------------------------------------------------- decision loop
 # Setup slack of every engine's decision loop at SS on the final extraction,

@@ -48,6 +48,11 @@ G2     f17e398    GRT         +0.8 ps     0           --          --        0   
 E2     f17e398    ECO on R1   --          --          --          --        --        --   --
 S3     0b559c0    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
 S4     f5b3abc    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
+S5     e7a23b9    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
+S5e1   e7a23b9    sign-off    +14.7 ps    0           --          +5.9 ps   --        0    --
+S6     0d0e5be    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
+S6e1   0d0e5be    sign-off    +14.7 ps    0           --          +5.9 ps   --        0    --
+S6e2   0d0e5be    sign-off    ECO2_SETUP  0           --          ECO2_HOLD --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -67,5 +72,17 @@ short excerpts of S1 and S2 in ``excerpts_S1.txt`` and ``excerpts_S2.txt``
 clean checkout, which rebuilt R1 exactly.
 ``trial_synthesis.rst`` records the cell counts that set LANES. The picture
 ``snare_ofr_placed.png`` shows run P8 (``make image``: cells, macros,
-blockages and the M5 to M7 straps), and ``snare_ofr_routed.png`` shows run
-E1 (wires on M2 to M7, blockages, pins).
+blockages and the M5 to M7 straps), and ``snare_ofr_routed.png`` shows the
+base of S6 (wires on M2 to M7, blockages, pins), drawn by
+``flow/scripts/layout_image.py --routed`` from its final DEF; the picture of
+S4's base is the same file byte for byte.
+
+S5 and S6 are whole runs of ``make signoff`` from an empty ``build/``
+(``closure.rst``, sections 10 and 11). S5 was fast-forwarded to b2bbdf8
+during its base's global route, and its ECO 2 session was cut off by a
+restart of the machine, so S5 has no ECO 2 result. S6 is the release run.
+S5e1, S6e1 and S6e2 are the sign-off runs of the revisions
+``snare_ofr_eco1`` and ``snare_ofr_eco2`` in those runs, recorded in
+``revisions.rst``, with excerpts in ``excerpts_S6_snare_ofr_eco1.txt`` and
+``excerpts_S6_snare_ofr_eco2.txt``; the base's are in
+``excerpts_S6_snare_ofr.txt``.

@@ -2,56 +2,61 @@
 
 Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros.
 
-![Routed layout, run S4](runs/snare_ofr_routed.png)
+![Routed layout of the base, run S6](runs/snare_ofr_routed.png)
 
-The base revision `snare_ofr` is **signed off**: sign-off run S4 at commit f5b3abc gives SIGNOFF PASS, and every own check passes (`runs/closure.rst`, section 9). S4 is `make signoff THREADS=8` in a checkout that was clean at f17e398 (run S3, 10,944 s), rerun from the finish stage after f5b3abc fixed a netlist naming fault that S3 found (1,858 s). A whole `make signoff` of f5b3abc from an empty `build/` has not been timed. The two late changes (ECO 1 and ECO 2) have patches, tests, database scripts and sign-off files, but neither revision has been routed or signed off.
+## Release 1.0
 
-**RTL freeze**: the RTL is frozen at 6fc63ce, the last commit that changed `rtl/`. The freeze was declared in c51fab5, after the first full pass (runs R1, E1, S1 and S2), none of whose runs called for an RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
+RELEASE_PARAGRAPH
+
+| Revision | What it is | Sign-off (S6) | Own checks (S6) | `signoff run --release` |
+|---|---|---|---|---|
+| `snare_ofr` | the base | SIGNOFF PASS, 27 passed | PASS | RELEASE_BASE |
+| `snare_ofr_eco1` | the base with ECO 1, center tap weight doubled | SIGNOFF PASS, 28 passed | PASS | RELEASE_ECO1 |
+| `snare_ofr_eco2` | the base with ECO 2, occluded-vector count (OCC_COUNT, OCC_LAST) | ECO2_VERDICT | ECO2_OWN | RELEASE_ECO2 |
+
+Each revision is made by a script on the base's routed database (`flow/scripts/revision.tcl` with `eco/eco1.tcl` or `eco/eco2.tcl`), within 1% of the base's 62,365 placed standard cells, with outline, pins, macros, power grid and clock tree unchanged. No revision carries both changes. The run records are `runs/closure.rst` (base) and `runs/revisions.rst` (revisions); the run table is `runs/README.rst`.
+
+**RTL freeze**: the RTL is frozen at 6fc63ce, the last commit that changed `rtl/`. The freeze was declared in c51fab5, after the first full pass (runs R1, E1, S1 and S2), none of whose runs called for an RTL change. Each late change is a patch in `eco/`, applied by make to a copy of the RTL under `build/`.
 
 ## Targets and results
 
-The measured figures below are from sign-off run S4 on the routed database of run S3 (commits f17e398 and f5b3abc), unless the row names another run. Runs are recorded in `runs/` (table in `runs/README.rst`).
+All measured figures are from run S6 at 0d0e5be (sign-off's figures unless the row names an own check or a report), one column a revision.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, TT, FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +14.5 / +162.9 / +235.0 ps | S4 |
-| Hold at SS, TT, FF, 8 ps uncertainty, both modes | >= 0 | +22.0 / +13.9 / +6.0 ps | S4 |
-| Shift mode (10 ns), setup | >= 0 | +591.9 ps at SS | S4 |
-| Clock-pin slew at TT | <= 60 ps | 31.0 ps at registers (10,469 pins); 43.1 ps at SRAM pins (flow report) | S4 |
-| Port-register skew from the mean arrival, `clk` | <= 45.5 ps | 33.8 ps at SS (`aclk` 2.9 ps against 90.9) | S4 |
-| Insertion delay, latest sink, SS | <= 455 ps (own check) | `clk` 418.4 ps, `aclk` 399.9 ps | S4 own checks |
-| Mean arrivals of `clk` and `aclk` | <= 30 ps apart (own check) | 28.5 ps at SS, 11.8 ps at FF | S4 own checks |
-| Flat timing, every corner and mode | >= 0 (own check) | setup +11.9 ps, hold +3.2 ps | S4 own checks |
-| Decision-loop reserve for ECO 1, SS | >= 45 ps | +118.3 ps (base paths only, see design review E1) | S3, `make loop-report` |
-| Static IR drop per rail | <= 2% | 1.26% (8.8 mV) on VDD, 1.23% on VSS | S4 |
-| DRC, LVS, routing, antennas | clean | DRC deck pass, LVS pass, routing 0 violations, opens or shorts; ASAP7 has no antenna rules | S4 |
-| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | `+test=workload`, S4 |
-| Bench, gate level, equivalence, coverage, mutants | sign-off bars | bench 11 of 11, gate-level runs pass on the synthesized and final netlists, 10,469 registers proved equal, lines 100%, branches 98.1%, mutants 96.7% and 95.0% | S4 |
-| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | S4 |
-| Utilization at the start of placement | 46% | 45.70% | S3, own check |
-| SLVT share | <= 35% of cells | 16.4% of 62,365 cells | S4 own checks |
-| Keep-out at the north-east corner | about 8%, no cells, M1 to M5 blocked | 8.0%, no cell, no supply shape | S4 own check |
-| Cells | ceiling 96,000 | 47,096 in the synthesized netlist | S4 |
-| Power at the workload | (reported) | 56.4 mW at TT | S4 |
+TARGETS_TABLE
+
+## Hand-off views
+
+`make views` builds the views of all three revisions from their final databases, and `make view-files` (base), `make eco1-views` and `make eco2-views` build one revision's set. Each lands in that revision's build folder, `build/snare_ofr/views/`, `build/snare_ofr_eco1/views/` or `build/snare_ofr_eco2/views/`, and none is committed.
+
+| File | Contents |
+|---|---|
+| `NAME.odb`, `NAME.gds` | final database and GDS |
+| `NAME.lef` | abstract of the top with its pins; every layer obstructed, except M1 to M5 and the implant layers over the keep-out at the north-east corner |
+| `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib` | timing model at SS, TT and FF, each written in a session with one corner loaded, from constraints without the ports' driving cells; the cell is `snare_ofr` in every revision |
+| `NAME.v` | Verilog netlist without fill and taps |
+| `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` | parasitics of each corner |
+| `NAME_func.sdc`, `NAME_shift.sdc` | constraints of each mode |
+
+VIEWS_PARAGRAPH
+
+How the block is placed in the SoC (instances, pins by side, clocks, resets, port budgets, drivers and loads, IR share, power, keep-out, differences between revisions and estimates) is in `doc/integration.rst`.
 
 ## What is open
 
-- ECO 1 and ECO 2 (the late changes): patches, model options, ECO benches, database edits (`eco/eco1.tcl`, `eco/eco2.tcl`), the revision session (`flow/scripts/revision.tcl`, `make eco1-layout eco2-layout`), sign-off files and the own checks `eco_budget` and `supply_compare` exist. Neither revision has been routed in detail on the closed base, so neither has a sign-off run, views or release. `make signoff` builds the base only. ECO 2's count was reworked to start from registers after a trial on the S2 base missed setup; its placed timing has not been measured since.
-- The ECO stage's detailed route: in S3 it stopped once on DRT-1231 and, on its second attempt, held 743 router violations for over 60 passes, while sign-off's routing check, DRC and LVS on the same database are clean. It took 4,785 s. Its cause is not yet understood.
-- The decision-loop reserve is measured on the base, where some arcs that ECO 1 makes live are untimed (design review E1).
-- Clock-gate clock pins, which sign-off does not judge, reach 84.8 ps at TT (one gate, `u_window_unit.u_gate_hold`).
+OPEN_LIST
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `snare_ofr.sv` |
-| `tb/`, `design.json` | self-checking top-level bench (11 runs) and its description for `signoff` |
-| `model/` | bit-exact reference model in Python, its tests, and the generator of `tests/cases/` |
+| `tb/`, `design.json`, `design_eco1.json`, `design_eco2.json` | self-checking top-level bench (11 runs) and its description for `signoff`, for the base and each revision |
+| `model/` | bit-exact reference model in Python with the ECO 1 and ECO 2 functions as options, its tests, and the generator of `tests/cases/` |
 | `tests/` | unit benches, SRAM and clock-gate simulation models, own-check benches and damage tests, bench cases |
 | `constraints/` | `func.sdc`, `shift.sdc`, `common.sdc` |
 | `flow/` | ORFS synthesis settings, the project's OpenROAD stages (`flow/scripts/`) and the back-end targets (`flow/backend.mk`) |
-| `signoff/` | sign-off configuration, locked limits, pending list, own checks (`signoff/checks/`) |
+| `eco/` | the patches of ECO 1 and ECO 2, their database edits and cone copier, and their make targets |
+| `signoff/` | sign-off configurations of the three revisions, locked limits, pending list, own checks (`signoff/checks/`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, report excerpts, `signoff.csv` |
 
@@ -68,11 +73,15 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | `make report image` | congestion and timing estimate at global route, and the picture of the placed layout |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | the flow through placement with its checks, as CI runs it |
-| `make cts route eco finish gds` | clock trees, global and detailed routing, the incremental ECO round, finish (fill, netlist, SPEF) and GDS |
-| `make loop-report` | setup slack of every engine's decision loop at SS on the final extraction |
+| `make cts route eco finish gds` | clock trees, global and detailed routing, the incremental ECO round, finish (fill, netlist, SPEF, routed picture) and GDS |
+| `make loop-report`, `make eco1-loop-report` | setup slack of every engine's decision loop at SS on the final extraction, for the base or a revision |
+| `make crossing-report` | slack of the paths between `clk` and `aclk` at SS and FF on the base's final extraction |
 | `make eco1-rtl eco2-rtl`, `make eco1-synth eco2-synth` | the patched RTL copies and their synthesis under `build/` |
-| `make eco1-layout eco2-layout`, `make eco1-signoff eco2-signoff` | a revision made on the base's final database, and its sign-off and own checks (not yet run whole) |
-| `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make own-checks`, `make own-checks-bad` | the own checks alone, and each of them on a damaged input, where it must fail |
+| `make eco1-layout eco2-layout` | a revision made on the base's final database, to GDS |
+| `make eco1-signoff eco2-signoff` | a revision's `signoff` run and its own checks |
+| `make signoff` | the base to GDS, both revisions from its database, `signoff` of all three and the own checks of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); logs and a summary under `build/signoff_logs/` |
+| `make release` | `signoff run --release` of the three revisions side by side (`RELEASE_JOBS` each), after `make signoff` |
+| `make views` | the hand-off views of the three revisions |
+| `make own-checks`, `make own-checks-bad`, `make eco-checks-bad` | the base's own checks alone, and each own check on a damaged input, where it must fail |
 
-A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing needs about 24 GB of memory.
+A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
