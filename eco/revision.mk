@@ -121,3 +121,12 @@ eco-checks-bad:
 # The command and the own checks both run even when the other fails
 $(ECO_REVISIONS:%=%-signoff): %-signoff: $(ROOT)/build/$(DESIGN)_%/6_final.gds $(ROOT)/build/$(DESIGN)_%/reports/decision_loop.rpt
 	$(MAKE) --no-print-directory $*-signoff-run
+
+# ---------------------------------------------------------------- views
+# One revision's hand-off views (flow/backend.mk, view-files). The rule
+# stands here, since the revisions are named in eco/eco.mk, which is read
+# after flow/backend.mk.
+.PHONY: $(ECO_REVISIONS:%=%-views)
+
+$(ECO_REVISIONS:%=%-views): %-views:
+	$(MAKE) --no-print-directory view-files VIEW_BUILD=$(ROOT)/build/$(DESIGN)_$* VIEW_NAME=$(DESIGN)_$*

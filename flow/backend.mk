@@ -131,14 +131,11 @@ VIEW_STAGE   = cd $(ROOT) && PROJECT_ROOT=$(ROOT) BUILD_DIR=$(VIEW_BUILD) VIEW_N
 
 export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 
-.PHONY: view-files $(ECO_REVISIONS:%=%-views)
+.PHONY: view-files
 
 views:
 	$(MAKE) --no-print-directory view-files VIEW_BUILD=$(BUILD) VIEW_NAME=$(DESIGN)
 	$(foreach revision,$(ECO_REVISIONS),$(MAKE) --no-print-directory $(revision)-views;)
-
-$(ECO_REVISIONS:%=%-views): %-views:
-	$(MAKE) --no-print-directory view-files VIEW_BUILD=$(ROOT)/build/$(DESIGN)_$* VIEW_NAME=$(DESIGN)_$*
 
 VIEW_FILES = $(VIEWS)/$(VIEW_NAME).odb $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef) \
