@@ -100,7 +100,8 @@ The constraints assume no phase error between the two clock ports, so any
 error that the top leaves is taken from the slack of the paths between the
 domains. ``make crossing-report`` reports that slack in mode ``func`` on the
 final extraction, one corner a session, and gives the figures below for the
-base of run S6 (CROSSING_RUN_NOTE).
+base of run S6. They were read after S6 on its final databases, with the
+script that ``make crossing-report`` runs (``flow/scripts/report_crossing.tcl``).
 
 ====================================  ==========  ==========
 Paths and check                       SS          FF
@@ -117,8 +118,12 @@ the block absorbs 14.5 ps of late ``aclk`` at SS and 11.3 ps at FF. An early
 ``aclk`` edge shortens the ``clk`` to ``aclk`` setup and the ``aclk`` to
 ``clk`` hold, and the block absorbs 104.2 ps at SS and 42.1 ps at FF. These
 slacks are after the constraints' 27 ps of setup and 8 ps of hold
-uncertainty. The top must therefore hold ``aclk`` at the block's port
-between 42.1 ps early and 11.3 ps late against ``clk``. The worst ``aclk``
+uncertainty. On ECO 1's database the four FF figures are +634.0,
++11.6, +383.6 and +42.0 ps, and on ECO 2's +632.8, +14.6, +391.4 and
++43.5 ps. In every revision the SS figures leave more room than the FF
+ones (at least 14.5 ps late and 104.0 ps early). The top must
+therefore hold ``aclk`` at the block's port between 42.0 ps early and
+11.3 ps late against ``clk``, for any of the three revisions. The worst ``aclk``
 to ``clk`` setup path, ``u_axi_regs.start_pending`` to the configuration
 copy, is also the block's worst setup path at SS.
 
@@ -380,15 +385,16 @@ Item                           ``snare_ofr``  ``snare_ofr_eco1``  ``snare_ofr_ec
 Center weight in the median    Single         Doubled             Single
 0x040, 0x044                   Read 0         Read 0              OCC_COUNT, OCC_LAST
 ``s_axi_rdata[14]``, ``[15]``  Constant 0     Constant 0          Read data
-Scan flops                     10,465         10,465              10,499 (expected)
-Chain 1 length                 679            679                 711 (expected)
-Chain 15 length                285            285                 287 (expected)
+Scan flops                     10,465         10,465              10,499
+Chain 1 length                 679            679                 711
+Chain 15 length                285            285                 287
+Placed cells (S6)              62,365         62,332              62,724
 =============================  =============  ==================  ===================
 
 ECO 1 doubles the center tap's weight in every engine's vote sum and in the
 total of the weights, so it changes the refined vectors but no port, register
-or timing rule. It adds no cell and moves none, and removes only the tie-low
-cells that the change leaves without a load.
+or timing rule. It adds no cell and moves none, and removes only the 33
+tie-low cells that the change leaves without a load.
 
 ECO 2 adds two read-only registers in the core domain, OCC_COUNT (0x040) and
 OCC_LAST (0x044), whose rules are in *Snare-OFR interface*, section 5.7. It
@@ -398,12 +404,10 @@ and ``[15]`` on ``aclk``. In the base and ECO 1 these two ports are tied to
 0, because bits 14 and 15 are reserved in every register, while in ECO 2 they
 carry the upper count bits. The new flops join existing clock leaves and scan
 chains, so the 32 ``clk`` flops lengthen chain 1 and the two ``aclk`` flops
-lengthen chain 15. The base's chains are those of the layout of run E1, whose
-10,465 flops shifted in the scan shift simulation of S2. The figures marked
-"expected" follow from the ECO procedure applied to that layout
-(*Snare-OFR design review*, finding E4). The scan shift simulation of the
-ECO 2 database has not been run, so the SoC's test program must take the
-chain lengths of ECO 2 from its own views.
+lengthen chain 15; the other chains keep their lengths. The lengths above are
+those of run S6, traced by the edit and shifted through the routed netlist by
+the scan shift check of each revision. The SoC's test program takes the
+chain lengths of the revision that it tests.
 
 Outline, pins, macros, power grid and clock tree are the same in all three
 revisions, and so are the constraints, the port budgets, the drivers and the
@@ -412,26 +416,24 @@ loads of section 5.
 9.2 Sign-off figures
 --------------------
 
-The main sign-off figures of each revision are given below. Those of the
-ECO revisions are not yet measured.
+The main sign-off figures of each revision, from run S6, are given below.
 
-===============================  ============================  ==================  ==================
-Figure                           ``snare_ofr`` (S2)            ``snare_ofr_eco1``  ``snare_ofr_eco2``
-===============================  ============================  ==================  ==================
-Setup slack, func, SS / TT / FF  +16.0 / +162.0 / +227.7 ps    Not yet measured    Not yet measured
-Setup slack, shift, SS           +592.1 ps                     Not yet measured    Not yet measured
-Hold slack, SS / TT / FF         -2.1 / -4.8 / -6.8 ps in      Not yet measured    Not yet measured
-                                 both modes (open)
-Clock-pin slew at TT, worst      72.5 ps on 14 pins against    Not yet measured    Not yet measured
-                                 60 ps (open)
-Static IR drop, VDD / VSS        1.26% / 1.23%                 Not yet measured    Not yet measured
-Power at the workload            56.3 mW                       Not yet measured    Not yet measured
-DRC and routing violations       0                             Not yet measured    Not yet measured
-===============================  ============================  ==================  ==================
+===============================  ====================  ====================  ====================
+Figure                           ``snare_ofr``         ``snare_ofr_eco1``    ``snare_ofr_eco2``
+===============================  ====================  ====================  ====================
+Setup slack, func, SS / TT / FF  +14.5 / +162.9 /      +14.7 / +165.5 /      +25.5 / +166.3 /
+                                 +235.0 ps             +235.3 ps             +238.5 ps
+Setup slack, shift, SS           +591.9 ps             +592.0 ps             +591.8 ps
+Hold slack, SS / TT / FF, both   +22.0 / +13.9 /       +21.5 / +16.1 /       +21.0 / +13.6 /
+modes                            +6.0 ps               +5.9 ps               +5.4 ps
+Register clock-pin slew at TT    31.0 ps               31.0 ps               31.9 ps
+Static IR drop, VDD / VSS        1.26% / 1.23%         1.26% / 1.23%         1.26% / 1.23%
+Power at the workload, TT        56.44 mW              56.44 mW              56.45 mW
+DRC and routing violations       0                     0                     0
+Decision loop at SS, tightest    +118.3 ps             +116.3 ps             +118.1 ps
+===============================  ====================  ====================  ====================
 
-S2 left two items open on the base, the hold miss on one scan hop between
-lanes and the clock-pin slew on 14 register pins (``runs/first_signoff.rst``,
-section 4).
+The records of the revisions are in ``runs/revisions.rst``.
 
 
 10 Estimates
@@ -445,18 +447,20 @@ below.
 ==============================  =============================================
 Figure (run)                    Dependence on the SRAM views
 ==============================  =============================================
-Slack of macro paths (S2)       Setup and hold of every path that starts or
+Slack of macro paths (S6)       Setup and hold of every path that starts or
                                 ends at a macro take its delays and pin
                                 loads from the typical view, with a 10% derate
-Power, 56.3 mW (S2)             47.4 mW of it is SRAM power from the
+Power, 56.4 mW (S6)             47.4 mW of it is SRAM power from the
                                 typical view
-Supply current, 80 mA (S2)      Follows from that power
-Static IR drop (S2)             1.26% and 1.23%, taken at that power and
+Supply current, 81 mA (S6)      Follows from that power
+Static IR drop (S6)             1.26% and 1.23%, taken at that power and
                                 worst at an SRAM
-Top's IR share (S2)             0.74% and 0.77%, which follow from the
+Top's IR share (S6)             0.74% and 0.77%, which follow from the
                                 block's drop
 ==============================  =============================================
 
-The worst paths that S2 reports in each mode and corner start and end at
-registers and ports, not at a macro (``runs/excerpts_S2.txt``). The other
+The worst paths that S6 reports in each mode and corner start and end at
+registers and ports, not at a macro, in all three revisions
+(``runs/excerpts_S6_snare_ofr.txt``, ``runs/excerpts_S6_snare_ofr_eco1.txt``
+and ``runs/excerpts_S6_snare_ofr_eco2.txt``). The other
 figures of these notes do not depend on the SRAM views.

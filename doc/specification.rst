@@ -1190,6 +1190,12 @@ their cones go to free sites beside the configuration copy's registers and
 the read-data flops, where their loads and leaves are.
 In the base revision, 0x040 and 0x044 read 0.
 
+The new flops join the scan chains of their domains. The 32 ``clk`` flops
+join chain 1, which grows from 679 to 711 flops, and the two ``aclk`` flops
+join chain 15, which grows from 285 to 287. The other fourteen chains keep
+their lengths, and the revision has 10,499 scan flops (run S6, scan shift
+check on the ECO 2 database).
+
 10.3 Procedure
 --------------
 
@@ -1225,6 +1231,12 @@ rebuilt from it. The steps are the same for both changes.
    clock tree), an own comparison of the supply shapes, and an own check of
    the 1% budget of instances added or moved, counted against the base's
    placed standard cells without taps and fill.
+6. A revision whose change costs the base's timing gets a second session
+   on its own routed database and extraction, with a repair as the edit
+   (slew, then setup with 10 ps of margin, then hold), every other cell
+   locked and only the changed nets routed again. The budget of step 5
+   counts both sessions against the base. ECO 2 takes it, since its cones
+   load the base's worst path (run S6, ``runs/revisions.rst``).
 
 The centre-bit paths of ECO 1 were constant in the base and are timed for
 the first time in the revision. The decision loop's slack at SS on the

@@ -52,7 +52,8 @@ S5     e7a23b9    sign-off    +14.5 ps    0           --          +6.0 ps   --  
 S5e1   e7a23b9    sign-off    +14.7 ps    0           --          +5.9 ps   --        0    --
 S6     0d0e5be    sign-off    +14.5 ps    0           --          +6.0 ps   --        0    --
 S6e1   0d0e5be    sign-off    +14.7 ps    0           --          +5.9 ps   --        0    --
-S6e2   0d0e5be    sign-off    ECO2_SETUP  0           --          ECO2_HOLD --        0    --
+S6e2a  0d0e5be    sign-off    -35.2 ps    -54.0       --          +5.8 ps   --        0    --
+S6e2   36b0506    sign-off    +25.5 ps    0           --          +5.4 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -81,8 +82,10 @@ S5 and S6 are whole runs of ``make signoff`` from an empty ``build/``
 (``closure.rst``, sections 10 and 11). S5 was fast-forwarded to b2bbdf8
 during its base's global route, and its ECO 2 session was cut off by a
 restart of the machine, so S5 has no ECO 2 result. S6 is the release run.
-S5e1, S6e1 and S6e2 are the sign-off runs of the revisions
-``snare_ofr_eco1`` and ``snare_ofr_eco2`` in those runs, recorded in
+S5e1, S6e1 and S6e2a are the sign-off runs of the revisions
+``snare_ofr_eco1`` and ``snare_ofr_eco2`` in those runs. S6e2a failed on
+setup and one slew, and S6e2 is the sign-off run of ECO 2 after its repair
+session, which ran at 36b0506 on S6e2a's database. All are recorded in
 ``revisions.rst``, with excerpts in ``excerpts_S6_snare_ofr_eco1.txt`` and
 ``excerpts_S6_snare_ofr_eco2.txt``; the base's are in
 ``excerpts_S6_snare_ofr.txt``.

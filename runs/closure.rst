@@ -350,3 +350,12 @@ they were. The base's sign-off ran beside the ECO 1 revision's session, as
 ``make signoff`` schedules it.
 Its report excerpts are ``excerpts_S6_snare_ofr.txt``; those of S5's base
 were the same line for line apart from the run's name, and are not kept.
+
+The whole of S6 ended at 05:54:02 after 15,813 s (``make signoff wall
+time``), with SIGNOFF PASS and own checks PASS for ``snare_ofr`` and
+``snare_ofr_eco1``, and SIGNOFF FAIL for ``snare_ofr_eco2`` (setup -35.2 ps
+at SS and one slew of 322.1 ps at SS, 26 groups passed; own checks failed
+on flat timing only). ECO 2 was then repaired on its routed database by a
+second session and signed off again (``revisions.rst``, section 3), so its
+final figures come from S6's first session, the repair session and a
+sign-off run after them, not from one ``make signoff``.
