@@ -15,9 +15,10 @@ the block's sign-off to hold. Ports and registers are specified in
 *Snare-OFR interface*, and the block's design in *Snare-OFR specification*.
 
 Limits are the specification's. Every measured figure names the run that
-produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures of all
-three revisions come from run S6, one ``make signoff`` from a clean checkout
-that built the base and both ECO revisions and signed off each
+produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures come
+from run S6, one ``make signoff`` from a clean checkout that built the base
+and both ECO revisions and signed off the base and ECO 1, and for ECO 2 from
+its sign-off after a repair session on S6's ECO 2 database (run S6e2)
 (``runs/closure.rst`` for the base, ``runs/revisions.rst`` for the
 revisions).
 
@@ -416,7 +417,8 @@ loads of section 5.
 9.2 Sign-off figures
 --------------------
 
-The main sign-off figures of each revision, from run S6, are given below.
+The main sign-off figures of each revision, from run S6 (ECO 2 from its
+sign-off run S6e2 after the repair session), are given below.
 
 ===============================  ====================  ====================  ====================
 Figure                           ``snare_ofr``         ``snare_ofr_eco1``    ``snare_ofr_eco2``
