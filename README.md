@@ -6,13 +6,15 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 ## Release 1.0
 
-RELEASE_PARAGRAPH
+Release 1.0 is the commit that first carries this section, whose design and flow files are those of 9317cae. All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each.
+
+The figures come from run S6, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 0d0e5be with an empty `build/`, started at 01:30:29. It built the base (9,124 s of layout), both revisions from the base's database, and ran sign-off and the own checks of all three, in 15,813 s of wall time. It signed off the base and ECO 1, and failed ECO 2 on setup (-35.2 ps at SS) and one slew. The repair round for ECO 2 was added at 36b0506 and run on S6's ECO 2 database; with its sign-off, ECO 2 was signed off at 06:35:46, 18,317 s after S6 started. Each release run started once its revision had passed sign-off, in S6's checkout with the `signoff.csv` that its `--record` runs wrote (committed here), and took 2,105 s, 1,909 s and 1,540 s with 4 to 6 jobs; `--release` adds the check that the run's figures lie within 2% of `runs/signoff.csv`. So ECO 2 has not yet passed within one whole `make signoff` (see *What is open*). The files that S6's base and ECO 1 layouts read have not changed since 0d0e5be; later commits add the repair round, the views rule, the crossing report, records and documents.
 
 | Revision | What it is | Sign-off (S6) | Own checks (S6) | `signoff run --release` |
 |---|---|---|---|---|
-| `snare_ofr` | the base | SIGNOFF PASS, 27 passed | PASS | RELEASE_BASE |
-| `snare_ofr_eco1` | the base with ECO 1, center tap weight doubled | SIGNOFF PASS, 28 passed | PASS | RELEASE_ECO1 |
-| `snare_ofr_eco2` | the base with ECO 2, occluded-vector count (OCC_COUNT, OCC_LAST) | ECO2_VERDICT | ECO2_OWN | RELEASE_ECO2 |
+| `snare_ofr` | the base | SIGNOFF PASS, 27 passed | PASS | SIGNOFF PASS, 28 passed |
+| `snare_ofr_eco1` | the base with ECO 1, center tap weight doubled | SIGNOFF PASS, 28 passed | PASS | SIGNOFF PASS, 29 passed |
+| `snare_ofr_eco2` | the base with ECO 2, occluded-vector count (OCC_COUNT, OCC_LAST) | SIGNOFF FAIL in S6 (setup -35.2 ps); SIGNOFF PASS, 28 passed, after the repair session (S6e2) | FAIL in S6 (flat timing); PASS in S6e2 | SIGNOFF PASS, 29 passed |
 
 Each revision is made by a script on the base's routed database (`flow/scripts/revision.tcl` with `eco/eco1.tcl` or `eco/eco2.tcl`), within 1% of the base's 62,365 placed standard cells, with outline, pins, macros, power grid and clock tree unchanged. No revision carries both changes. The run records are `runs/closure.rst` (base) and `runs/revisions.rst` (revisions); the run table is `runs/README.rst`.
 
@@ -20,9 +22,32 @@ Each revision is made by a script on the base's routed database (`flow/scripts/r
 
 ## Targets and results
 
-All measured figures are from run S6 at 0d0e5be (sign-off's figures unless the row names an own check or a report), one column a revision.
+The figures of the base and ECO 1 are from run S6 at 0d0e5be, and those of ECO 2 from its sign-off run S6e2 after the repair session at 36b0506; they are sign-off's unless the row names an own check or a report.
 
-TARGETS_TABLE
+| Target | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
+|---|---|---|---|---|
+| Setup at SS / TT / FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +14.5 / +162.9 / +235.0 ps | +14.7 / +165.5 / +235.3 ps | +25.5 / +166.3 / +238.5 ps |
+| Hold at SS / TT / FF, 8 ps uncertainty, both modes | >= 0 | +22.0 / +13.9 / +6.0 ps | +21.5 / +16.1 / +5.9 ps | +21.0 / +13.6 / +5.4 ps |
+| Shift mode (10 ns), setup at SS | >= 0 | +591.9 ps | +592.0 ps | +591.8 ps |
+| Register clock-pin slew at TT | <= 60 ps | 31.0 ps (10,469 pins) | 31.0 ps | 31.9 ps (10,503 pins) |
+| Port-register skew from the mean arrival, `clk` at SS | <= 45.5 ps | 33.8 ps (`aclk` 2.9 ps against 90.9) | 33.6 ps | 33.4 ps (`aclk` 3.1 ps) |
+| Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 418.4, `aclk` 399.9 ps | 418.4, 399.7 ps | 418.5, 400.4 ps |
+| Mean arrivals of `clk` and `aclk` (own check) | <= 30 ps apart | 28.5 ps at SS | 28.4 ps | 28.8 ps |
+| Flat timing, every corner and mode (own check) | >= 0 | setup +11.9, hold +3.2 ps | +11.9, +2.7 ps | +15.8, +2.7 ps |
+| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +118.3 ps | +116.3 ps, on the revision's own extraction | +118.1 ps |
+| Static IR drop per rail | <= 2% | 1.26% (8.84 mV) VDD, 1.23% VSS | 1.26%, 1.23% | 1.26%, 1.23% |
+| DRC, LVS, routing, antennas | clean | DRC deck pass, LVS pass, 0 routing violations, opens or shorts; ASAP7 has no antenna rules | the same | the same |
+| Cells added or moved against the base's 62,365 (own check `eco_budget`) | <= 1% (623) | -- | 0 (33 tie cells removed) | 564 added (0.904%), 0 moved; 205 removed, 1 resized |
+| Supply shapes against the base (own check `supply_compare`) | equal | -- | equal (VDD 34,641, VSS 34,890) | equal (VDD 34,641, VSS 34,890) |
+| [frozen] ports, pins, pin order, outline, clock tree | unchanged | -- | unchanged, placement too | unchanged; the 34 new flops listed as new sinks |
+| Scan shift through 16 chains (own check) | all shift | 10,465 flops, 285 to 679 a chain | the same | 10,499 flops, 287 to 711 a chain |
+| Equivalence of the final netlist to the revision's synthesized RTL | proved | 10,469 registers | proved | 10,503 registers and 77 outputs |
+| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | 6.40 | 6.40 |
+| Bench, coverage, mutants (sign-off bars) | pass | pass: lines 100%, branches 98.1%, mutants 96.7% and 95.0% | pass, on the ECO 1 RTL | pass, on the ECO 2 RTL: lines 100%, branches 97.7%, mutants 96.7% and 95.0% |
+| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | the same | the same |
+| SLVT share (own check) | <= 35% of cells | 16.4% of 62,365 | 16.4% of 62,332 | 16.5% of 62,724 |
+| Cells | ceiling 96,000 | 47,096 logic cells synthesized, 62,365 placed | 62,332 placed | 62,724 placed |
+| Power at the workload, TT | (reported) | 56.44 mW | 56.44 mW | 56.45 mW |
 
 ## Hand-off views
 
@@ -37,13 +62,18 @@ TARGETS_TABLE
 | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` | parasitics of each corner |
 | `NAME_func.sdc`, `NAME_shift.sdc` | constraints of each mode |
 
-VIEWS_PARAGRAPH
+All three sets were built after run S6 from its final databases, ECO 2's after its repair session (`make view-files` for the base, `make eco1-views`, `make eco2-views`, 3 threads, 243 s, 212 s and 213 s): twelve files each. Each LEF opens the keep-out at 168.264, 115.830 to 238.572, 159.030 um on M1 to M5 and the implant layers. In the base's models the clock-to-output of `out_valid` starts at 593 ps at SS, 426 ps at TT and 332 ps at FF, so each model carries its own corner's delays.
 
 How the block is placed in the SoC (instances, pins by side, clocks, resets, port budgets, drivers and loads, IR share, power, keep-out, differences between revisions and estimates) is in `doc/integration.rst`.
 
 ## What is open
 
-OPEN_LIST
+- **One clean run for all three.** No single `make signoff` has yet given SIGNOFF PASS for all three revisions. S6, from an empty `build/` at 0d0e5be, signed off the base and ECO 1, and failed ECO 2 on setup (-35.2 ps at SS) and one slew (322.1 ps against 320). The repair round that closed ECO 2 (`eco/eco2_repair.tcl`, the rule `repair_round` in `eco/revision.mk`) was added afterwards and run by hand on S6's ECO 2 database, through make's own macro; a whole `make signoff` with it in place has not been run (about 5 hours on this machine at 8 threads). ECO 1's layout rules did not change, so its S6 result stands for the committed files.
+- **The base's ECO round** (`make eco`): it adds 149 cells, stops once on DRT-1231 and then holds 743 router markers for over 60 passes (4,088 s in S6), while sign-off's routing check, DRC and LVS of the final database are clean. 601 of the markers name clock-tree nets and 331 a net with the tree's non-default rule; what causes them is not known (`runs/closure.rst`, section 7). The revisions' sessions route to 0 violations in four or five passes.
+- **Clock-gate clock pins**, which sign-off does not judge: `u_window_unit.u_gate_hold.u_icg` reaches 84.8 ps at TT on the final extraction (the finish stage's report in S6) against the 60 ps that the specification sets for register and SRAM pins; the SRAM clock pins reach 43.1 ps at TT in the same report.
+- **Incremental routing cost**: each revision's first router pass takes 11 to 13 minutes whatever the number of nets (6, 97 or 797), and the incremental global route writes no congestion report, so the excerpts of the revisions have none.
+- **DRC coverage**: each of the six sign-off and release runs of S6 checked the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
+- **Estimates**: the SRAMs have typical-only views, so macro-path slack, power, supply current and IR drop rest on them (`doc/integration.rst`, section 10).
 
 ## Layout of the repository
 
