@@ -6,7 +6,7 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section, whose design and flow files are those of 9317cae. All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each.
+Release 1.0 is commit 11b3439, whose design and flow files are those of 9317cae (later commits change the README only). All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each.
 
 The figures come from run S6, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 0d0e5be with an empty `build/`, started at 01:30:29. It built the base (9,124 s of layout), both revisions from the base's database, and ran sign-off and the own checks of all three, in 15,813 s of wall time. It signed off the base and ECO 1, and failed ECO 2 on setup (-35.2 ps at SS) and one slew. The repair round for ECO 2 was added at 36b0506 and run on S6's ECO 2 database; with its sign-off, ECO 2 was signed off at 06:35:46, 18,317 s after S6 started. Each release run started once its revision had passed sign-off, in S6's checkout with the `signoff.csv` that its `--record` runs wrote (committed here), and took 2,105 s, 1,909 s and 1,540 s with 4 to 6 jobs; `--release` adds the check that the run's figures lie within 2% of `runs/signoff.csv`. So ECO 2 has not yet passed within one whole `make signoff` (see *What is open*). The files that S6's base and ECO 1 layouts read have not changed since 0d0e5be; later commits add the repair round, the views rule, the crossing report, records and documents.
 
