@@ -56,8 +56,13 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/co
                    constraints/func.sdc constraints/common.sdc
 PDN_INPUTS       = $(BUILD)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/common.tcl
 SCAN_INPUTS      = $(BUILD)/3_pdn.odb flow/scripts/scan_replace.tcl flow/scripts/common.tcl
-PLACE_INPUTS     = $(BUILD)/4_scan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+GLOBAL_INPUTS    = $(BUILD)/4_scan.odb flow/scripts/global_place.tcl flow/scripts/lane_regions.tcl \
                    flow/scripts/common.tcl flow/scripts/reports.tcl constraints/func.sdc constraints/common.sdc
+SPARES_INPUTS    = $(BUILD)/5_1_global.odb flow/scripts/spares.tcl flow/scripts/common.tcl \
+                   flow/scripts/reports.tcl constraints/func.sdc constraints/common.sdc
+PLACE_INPUTS     = $(BUILD)/5_2_spares.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+                   flow/scripts/lane_regions.tcl flow/scripts/common.tcl flow/scripts/reports.tcl \
+                   constraints/func.sdc constraints/common.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -74,7 +79,13 @@ $(STAMPS)/pdn: FORCE | $(BUILD)/2_floorplan.odb
 $(STAMPS)/scan: FORCE | $(BUILD)/3_pdn.odb
 	@$(STAMP) $@ $(SCAN_INPUTS)
 
-$(STAMPS)/place: FORCE | $(BUILD)/4_scan.odb
+$(STAMPS)/global: FORCE | $(BUILD)/4_scan.odb
+	@$(STAMP) $@ $(GLOBAL_INPUTS)
+
+$(STAMPS)/spares: FORCE | $(BUILD)/5_1_global.odb
+	@$(STAMP) $@ $(SPARES_INPUTS)
+
+$(STAMPS)/place: FORCE | $(BUILD)/5_2_spares.odb
 	@$(STAMP) $@ $(PLACE_INPUTS)
 
 # ---------------------------------------------------------------- synthesis
@@ -106,7 +117,15 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan
 	$(STAGE) $(ROOT)/flow/scripts/scan_replace.tcl 2>&1 | tee $(BUILD)/4_scan.log
 
 # ---------------------------------------------------------------- placement
+# Global placement, then the spare-cell groups, then scan stitching, repair
+# and legalization of both
 place: $(BUILD)/5_place.odb
+
+$(BUILD)/5_1_global.odb: $(STAMPS)/global
+	$(STAGE) $(ROOT)/flow/scripts/global_place.tcl 2>&1 | tee $(BUILD)/5_1_global.log
+
+$(BUILD)/5_2_spares.odb: $(STAMPS)/spares
+	$(STAGE) $(ROOT)/flow/scripts/spares.tcl 2>&1 | tee $(BUILD)/5_2_spares.log
 
 $(BUILD)/5_place.odb: $(STAMPS)/place
 	$(STAGE) $(ROOT)/flow/scripts/place.tcl 2>&1 | tee $(BUILD)/5_place.log

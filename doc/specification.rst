@@ -1243,3 +1243,176 @@ the first time in the revision. The decision loop's slack at SS on the
 base's extraction (``make loop-report``) is the margin that ECO 1 may use;
 the same report on the revision's own extraction (``make eco1-loop-report``)
 is the measure of ECO 1 itself.
+
+11 Spare cells
+==============
+
+The base carries groups of unused cells, so that a fix found after
+tape-out can be made by changing metal and via layers only. The groups are
+inserted by ``flow/scripts/spares.tcl`` after global placement, from the
+plan in ``flow/scripts/spare_plan.tcl``, and are legalized with the rest of
+the design. Outline, pins, macros and power grid are those of section 8 and
+section 9. The spare cells are not part of the function. They have their
+inputs tied low and their outputs open.
+
+11.1 Fixes served
+-----------------
+
+A group holds what a fix of one or two bits in any region of the block is
+likely to take. The regions and the fixes that the plan allows for are given
+below.
+
+==============================  ===================================  ===================================
+Region                          Likely fix                           Cells taken
+==============================  ===================================  ===================================
+Register file, configuration    One more register bit, a changed     Scan flop, AOI22 or OAI22 as a
+copy and AXI port (west,        read-multiplexer bit or write        2:1 multiplexer, NAND2, NOR2,
+``aclk`` and ``clk``)           enable                               inverter
+Stripe control and stream       A changed ready, valid or stall      NAND2, NOR2, AOI21, OAI21,
+handshakes (west and east)      term                                 inverter
+Occlusion check (west)          One bit of a compare or a flag       XOR2, XNOR2, AOI21, OAI21, NAND2
+Window unit (under the          A tap select or weight bit, a        AOI22, OAI22, NAND2, NOR2, scan
+forward macros, gap)            retimed bit                          flop
+Median lanes (east columns)     A vote, threshold or mask bit in     XOR2, XNOR2, AOI and OAI, NAND2,
+                                one lane, a pipeline bit             NOR2, scan flop
+Any                             A longer or heavier wire after a     BUFx2, BUFx4f
+                                rewiring
+==============================  ===================================  ===================================
+
+Every region asks for the same few functions, so every group has the same
+content. The lanes are copies of one module, so a fix there is repeated in
+all five lanes and in both engines of each, and every lane column has groups
+of its own (section 11.3). A fix of a whole register or counter, such as
+ECO 2's 34 flops, exceeds the groups and is made as in section 10. The SRAM
+clock buffers and their delay chains on the channels' clock rows are not
+served, because no spare stands in a channel, which the floorplan keeps
+clear for the macro nets. A change there is not metal-only.
+
+11.2 Group content
+------------------
+
+Each group holds the 16 cells below and four tie-low cells. Gates are LVT,
+since a fix usually lands on a path with little slack, and an XOR2 that
+drives 6 fF at SS takes about 22 ps in LVT against 31 ps in RVT. The flops
+are the design's own scan flop in LVT, so that a used spare flop behaves like
+every other flop of its chain. The tie cells are RVT, because the flow's tie
+repair splits every LVT tie cell's net.
+
+===========  =======================  =====
+Kind         Cell                     Count
+===========  =======================  =====
+Scan flop    ``SDFHx1_ASAP7_75t_L``   2
+Inverter     ``INVx2_ASAP7_75t_L``    2
+Buffer       ``BUFx2_ASAP7_75t_L``    1
+Buffer       ``BUFx4f_ASAP7_75t_L``   1
+NAND2        ``NAND2x1_ASAP7_75t_L``  2
+NOR2         ``NOR2x1_ASAP7_75t_L``   2
+AOI21        ``AOI21x1_ASAP7_75t_L``  1
+OAI21        ``OAI21x1_ASAP7_75t_L``  1
+AOI22        ``AOI22x1_ASAP7_75t_L``  1
+OAI22        ``OAI22x1_ASAP7_75t_L``  1
+XNOR2        ``XNOR2x1_ASAP7_75t_L``  1
+XOR2         ``XOR2x1_ASAP7_75t_L``   1
+Tie low      ``TIELOx1_ASAP7_75t_R``  4
+===========  =======================  =====
+
+Each tie cell holds at most 12 inputs low, so that a tie net stays short and
+its slew stays far below the limit. The flops' CLK, D, SE and SI are tied low
+as well, so no clock tree, scan stitch or timing repair sees them. Instances
+are named ``spare_GG_KIND_N``, with GG the group's number, the tie cells
+``spare_GG_tie_N`` and their nets ``spare_GG_low_N``.
+
+11.3 Number and places
+----------------------
+
+Group centres are laid on a grid of 24 um pitch over the core, which puts
+every point of a free area within 17 um of a centre. Across the lane
+columns the grid is replaced by one column of centres on each lane's centre
+line, at the same pitch, so that each lane has five groups of its own. A
+centre that falls on a macro or its halo, in a channel (the soft blockages
+of section 8.4) or in the keep-out moves to the nearest free pair of rows
+within 12 um, or is dropped. Groups are then added where a globally placed
+logic cell still lies more than 18 um from every centre. The members of a
+group stand on two rows across about 6 um, and the legalizer may move them
+by a few microns.
+
+Trial placement P9 (the base's global placement with this plan) gave the
+figures below.
+
+=========================================  ==============================
+Item                                       Value
+=========================================  ==============================
+Groups                                     57 (54 on the grid, 3 added
+                                           for reach, 20 grid points
+                                           dropped)
+Gates and flops                            912 (798 gates, 114 flops)
+Tie cells                                  228
+Spare area                                 138.8 um2
+Share of the placed cells                  1.9% with tie cells, 1.5%
+                                           without (59,666 cells)
+Utilization with macros, without spares    47.51% of the core less
+                                           keep-out
+Utilization with macros, with spares       47.91%
+Worst reach, gate and flop                 16.0 um and 16.9 um
+=========================================  ==============================
+
+The bound on the final database is 20 um from the centre of every logic
+cell outside the channels to the nearest unused spare gate, and the same to
+the nearest unused spare flop. Cells in the channels, which are the SRAM clock
+buffers, their delay chains and repair buffers in the channel mouths, are
+reported apart and not judged, since no spare may stand there. The floorplan
+check (``flow/scripts/check_floorplan.tcl``) measures both distances on the
+placed and the final database, checks that each group is whole, unused and
+protected, and fails above the bound.
+
+Every group holds flops, so the register file and the configuration copy in
+the west, where the ``aclk`` registers lie, and every ``clk`` region have
+spare flops within the same bound.
+
+11.4 Protection
+---------------
+
+Spare gates and tie cells are marked dont_touch, and so are the tie nets, so
+that no repair sizes, buffers, uses or removes them. Spare flops are not,
+because a dont_touch flop stops the tree builder (ODB-0370). With CLK tied
+they are not clock sinks, and with their output open no path is timed
+through them. Spare cells are LVT or RVT, and count as cells of the design in
+the SLVT share of section 8.7.
+
+11.5 Use in a fix
+-----------------
+
+A fix that uses spares changes connections only. No cell is added, moved or
+resized.
+
+1. The used spare and its tie net lose their dont_touch mark, since the
+   database refuses to reconnect a pin of either. The spare's inputs leave
+   the tie net and join the fix's nets, and its output drives the fix's
+   load. The used cell keeps its place, and the tie net keeps its mark for
+   the spares that stay on it.
+2. A spare flop's CLK leaves the tie net and joins the nearest leaf net of
+   its clock (``clk`` or ``aclk``) and of the gated branch that the fix's
+   register belongs to. The fix takes a leaf that keeps at most 16 sinks
+   and 22 um across them with the new sink (section 7.6), or measures the
+   leaf's clock-pin slew before it is accepted, since a flop within 20 um of
+   the leaf's centre can still widen a leaf that is already 20 um across. D
+   takes the function, SE joins ``scan_en`` at the nearest scan-enable
+   buffer net, and SI and QN are spliced into the chain of that domain that
+   passes nearest, between two flops on the same leaf, as in section 10.3.
+   Full scan therefore still holds after a fix, and the chain gains one
+   inversion, which the scan shift check reads from the netlist.
+3. The nets whose pins changed lose their wires and are routed again
+   incrementally, with every other net's wires kept (section 10.3, step 4).
+   Only metal and via layers change.
+
+11.6 Count and budget
+---------------------
+
+A revision's 1% budget (section 10.3, step 5) is counted against the base's
+placed standard cells without the spares, taps and fill. The spares carry no
+function, so counting them would widen the budget of a revision without any
+change to the design that it protects, and release 1.0's revisions were
+counted against the same kind of figure. A spare that a revision connects
+counts against the budget as one changed instance, like an added cell, and
+so does a spare that a revision moves or resizes. A spare that a revision
+removes fails the check, since the base's groups must stay whole.

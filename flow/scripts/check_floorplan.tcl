@@ -249,11 +249,20 @@ verdict [expr {$flow_top <= $top_level && $high_pins == 0 && $high_wires == 0}] 
     "signals $signal_layers, clocks $clock_layers, pins or wires above $top_signal_layer: [expr {$high_pins + $high_wires}]"
 
 # ---------------------------------------------------------------- scan
-# Every flop but the reset synchronizers is a scan flop, joined to scan_en
+# Every flop but the reset synchronizers is a scan flop, joined to scan_en.
+# An unused spare flop, with D on its group's tie net, is judged with the
+# spare groups below; a used one must be on a chain like any other
+proc unused_spare_flop {inst} {
+    if {![string match spare_*_flop_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
+}
+
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[unused_spare_flop $inst]} continue
     if {[string match SDF* $master_name]} {
         lappend scan_flops $inst
     } elseif {[regexp {^DFF} $master_name] && ![string match *reset_sync* [$inst getName]]} {
@@ -353,16 +362,25 @@ set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
 verdict [expr {$unchained == 0}] scan_coverage "$unchained scan flops on no chain"
 
 # ---------------------------------------------------------------- threshold voltage
+# Spare cells count as cells of the design
 set standard_cells 0
 set slvt_cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr standard_cells
+    if {[string match spare_* [$inst getName]]} { incr spare_cells }
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
 }
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $standard_cells)}]
-verdict [expr {$slvt_share <= $slvt_limit}] slvt_share [format "%.1f%% of %d cells, limit %.0f%%" $slvt_share $standard_cells $slvt_limit]
+verdict [expr {$slvt_share <= $slvt_limit}] slvt_share [format "%.1f%% of %d cells (%d of them spare), limit %.0f%%" \
+    $slvt_share $standard_cells $spare_cells $slvt_limit]
+
+# ---------------------------------------------------------------- spare cells
+# Every group whole, unused and within reach of every logic cell outside
+# the channels, for gates and for flops apart
+source [file join $project_root flow scripts spare_reach.tcl]
 
 # ---------------------------------------------------------------- verdict
 puts "CHECK [expr {$misses ? "FAIL: $misses missed" : "PASS"}] $placed_db"

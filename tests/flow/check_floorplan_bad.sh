@@ -17,10 +17,11 @@ run() { openroad -exit -no_splash -threads "$threads" "$@"; }
 
 run "$root/tests/flow/damage.tcl" > "$folder/damage.log" 2>&1
 run "$root/tests/flow/damage_chain.tcl" > "$folder/damage_chain.log" 2>&1
+run "$root/tests/flow/damage_spares.tcl" > "$folder/damage_spares.log" 2>&1
 
 # Each planted fault must fail the check, and on its own item
 status=0
-for case in macro_r90:macro_orient chain_cut:scan_chains; do
+for case in macro_r90:macro_orient chain_cut:scan_chains spares_moved:spare_reach_gate spares_moved:spare_reach_flop; do
     database=${case%%:*}
     item=${case##*:}
     if CHECK_ODB=$folder/$database.odb run "$root/flow/scripts/check_floorplan.tcl" > "$folder/$database.log" 2>&1; then

@@ -9,7 +9,7 @@ set folder $::env(CHECK_FOLDER)
 read_db $placed
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         [$inst findITerm SI] disconnect
         puts "DAMAGE [$inst getName]/SI cut"
         break
