@@ -60,6 +60,11 @@ if damage moved; then
     run_check eco_budget "$out/moved.odb" FAIL 'over budget: added 0, moved [0-9]+' moved
 fi
 
+# ---------------------------------------------------------------- budget: one spare removed
+if damage spare; then
+    run_check eco_budget "$out/spare.odb" FAIL 'spare cells removed: .* 1 removed' spare
+fi
+
 # ---------------------------------------------------------------- supply: one extra strap
 run_check supply_compare "$base" PASS "" clean
 if damage supply; then

@@ -3,10 +3,11 @@
 # Damaged copies of a final database for the ECO checks
 # ------------------------------------------------------------------------------
 
-# usage: DAMAGE=moved|supply DAMAGE_IN=IN.odb DAMAGE_OUT=OUT.odb openroad -exit eco_damage.tcl
+# usage: DAMAGE=moved|supply|spare DAMAGE_IN=IN.odb DAMAGE_OUT=OUT.odb openroad -exit eco_damage.tcl
 # moved:  one cell more than 1% of the placed standard cells (taps and fill
 #         excluded) shifted by one site, the least that eco_budget must see
 # supply: one extra VDD strap on M7, 1 um wide, across the core
+# spare:  one spare gate removed
 read_db $::env(DAMAGE_IN)
 set block [ord::get_db_block]
 
@@ -36,6 +37,24 @@ switch $::env(DAMAGE) {
         odb::dbSBox_create $swire [[$block getTech] findLayer M7] \
             [expr {$centre - $half_width}] [$core yMin] [expr {$centre + $half_width}] [$core yMax] STRIPE
         puts "DAMAGE added one VDD strap on M7 at x [expr {$centre / double([$block getDbUnitsPerMicron])}] um"
+    }
+    spare {
+        set removed ""
+        foreach inst [$block getInsts] {
+            if {[string match spare_*_nand2_* [$inst getName]]} {
+                set removed [$inst getName]
+                $inst setDoNotTouch 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+                }
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+        if {$removed eq ""} {
+            error "no spare gate in $::env(DAMAGE_IN)"
+        }
+        puts "DAMAGE removed spare gate $removed"
     }
     default {
         error "unknown damage $::env(DAMAGE)"
