@@ -1211,7 +1211,9 @@ rebuilt from it. The steps are the same for both changes.
    ``vote_sum`` centre bit to the net of the bit below it, and the pins of bit
    0 to a tie-low cell, using the centre-port pin lists of the ``vote_sum``
    module in the synthesized netlist (the module keeps its boundary, so its
-   cell names are those of the database). It adds no logic cell. ECO 2
+   cell names are those of the database). It adds no logic cell, and
+   removes the tie cells and the buffers of weight bits that the move
+   leaves without loads. ECO 2
    copies the fan-in cones of the registers whose function changed (new
    registers and the read-data registers of the AXI port) from the patched
    netlist into the database, and sweeps the base gates that are left

@@ -107,6 +107,7 @@ set total_moved  0
 set total_reused 0
 set total_shared 0
 set total_removed 0
+set total_swept  0
 
 dict for {prefix path} $copies {
 
@@ -219,13 +220,38 @@ dict for {prefix path} $copies {
         }
     }
 
+    # Buffers of the weight bits left without loads. The nearest net of bit
+    # k-1 can take every load of bit k, so a buffered branch may drive nothing.
+    set swept 0
+    for {set bit 0} {$bit < $centre_bits - 1} {incr bit} {
+        set live $nets($bit)
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach net $live {
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || [llength [loads_of $net]]} continue
+                set inst [$driver getInst]
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+                set live [lsearch -all -inline -not -exact $live $net]
+                puts "ECO1 $path centre\[$bit\] buffer [$inst getName] left without loads, removed"
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr swept
+                set changed 1
+                break
+            }
+        }
+    }
+
     set moved [expr {[llength $moves] / 2 + [llength $pins(0)]}]
-    puts [format "ECO1 %-50s pins moved %d, tie cells reused %d, removed %d" \
-        $path $moved [llength $reused] [llength $free]]
+    puts [format "ECO1 %-50s pins moved %d, tie cells reused %d, removed %d, buffers removed %d" \
+        $path $moved [llength $reused] [llength $free] $swept]
+    incr total_swept $swept
     incr total_moved   $moved
     incr total_reused  [llength $reused]
     incr total_removed [llength $free]
 }
 
-puts [format "ECO1 done: %d copies, pins moved %d, tie cells reused %d, removed %d, shared %d, cells added 0" \
-    [dict size $copies] $total_moved $total_reused $total_removed $total_shared]
+puts [format "ECO1 done: %d copies, pins moved %d, tie cells reused %d, removed %d, buffers removed %d, shared %d, cells added 0" \
+    [dict size $copies] $total_moved $total_reused $total_removed $total_swept $total_shared]
