@@ -192,7 +192,8 @@ SIGNOFF_PARTS  = $(DESIGN) $(ECO_REVISIONS:%=$(DESIGN)_%)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt; then \
+	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds $(BUILD)/reports/decision_loop.rpt \
+	        $(BUILD)/6_final.png $(BUILD)/7_groute_congestion.png $(BUILD)/reports/6_final_congestion.rpt; then \
 	    $(MAKE) --no-print-directory signoff-base-run > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & \
 	    for revision in $(ECO_REVISIONS); do \
 	        if $(MAKE) --no-print-directory $$revision-layout $$revision-loop-report; then \

@@ -77,6 +77,26 @@ $(ECO_DIRS:%=%/6_final.gds): $(ROOT)/build/$(DESIGN)_%/6_final.gds: \
 	    -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/6_gds.log
 
+# ---------------------------------------------------------------- pictures and congestion
+# The incremental global route of revision.tcl writes no congestion report,
+# since the router writes that file only when a gcell overflows. Each
+# revision's layout therefore ends with a report of its final database
+# (flow/backend.mk, congestion_report) and a picture of the cells that it
+# added, changed or removed against the base.
+$(ECO_REVISIONS:%=%-layout): %-layout: $(ROOT)/build/$(DESIGN)_%/reports/6_final_congestion.rpt \
+        $(ROOT)/build/$(DESIGN)_%/6_final.png
+
+pictures: $(foreach revision,$(ECO_DIRS),$(revision)/6_final.png $(revision)/reports/6_final_congestion.rpt)
+
+$(ECO_DIRS:%=%/reports/6_final_congestion.rpt): $(ROOT)/build/$(DESIGN)_%/reports/6_final_congestion.rpt: \
+        $(ROOT)/build/$(DESIGN)_%/6_final.odb flow/scripts/report_congestion.tcl
+	$(call congestion_report,$(ECO_DIR)/6_final.odb,$(DESIGN)_$*,$@)
+
+$(ECO_DIRS:%=%/6_final.png): $(ROOT)/build/$(DESIGN)_%/6_final.png: \
+        $(ROOT)/build/$(DESIGN)_%/6_final.odb $(REVISION_BASE)/6_final.odb flow/scripts/layout_image.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/scripts/layout_image.py --title "$(DESIGN)_$* 6_final" \
+	    --base $(REVISION_BASE)/6_final.def $(ECO_DIR)/6_final.def $@ $(LEF_FILES)
+
 # ---------------------------------------------------------------- decision loop
 $(ECO_DIRS:%=%/reports/decision_loop.rpt): $(ROOT)/build/$(DESIGN)_%/reports/decision_loop.rpt: \
         $(ROOT)/build/$(DESIGN)_%/6_final.odb flow/scripts/report_loop.tcl

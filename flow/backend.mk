@@ -76,7 +76,7 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco
 
 # ---------------------------------------------------------------- finish
 # Database, DEF, netlist, SPEF of each corner and SDC in one session
-finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.png $(BUILD)/7_groute_congestion.png $(BUILD)/reports/6_final_congestion.rpt
 
 $(STAMPS)/finish: FORCE | $(BUILD)/8_eco.odb
 	@$(STAMP) $@ $(BUILD)/8_eco.odb flow/scripts/finish.tcl $(BACKEND_SCRIPTS)
@@ -86,8 +86,39 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call clock_slew,$@,FINISH,$(BUILD)/6_final_typical.spef) 2>&1 \
 	    | grep '^FINISH clock-pin slew' | tee -a $(BUILD)/6_final.log
 
+# ---------------------------------------------------------------- pictures and congestion
+# The routed picture shows cell density, macros, keep-out, regions, spare
+# cells and pins. make pictures builds them for the base and every revision.
+.PHONY: pictures
+pictures: $(BUILD)/6_final.png $(BUILD)/7_groute_congestion.png $(BUILD)/reports/6_final_congestion.rpt
+
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(BUILD)/6_final.def $@ $(LEF_FILES)
+	cd $(ROOT) && $(PYTHON_EXE) flow/scripts/layout_image.py --title "$(DESIGN) 6_final" $(BUILD)/6_final.def $@ $(LEF_FILES)
+
+# Gcell congestion of a database: demand over free tracks per layer and the
+# fullest gcells, with every gcell in a CSV beside the report. On a global
+# route stage it reads the stage's own usage, on a final database it global
+# routes the final netlist in memory. Database, tag and report
+define congestion_report
+mkdir -p $(dir $3)
+cd $(ROOT) && CONGESTION_ODB=$1 CONGESTION_TAG=$2 CONGESTION_CSV=$(3:.rpt=.csv) \
+    openroad -exit -no_splash -threads $(THREADS) flow/scripts/report_congestion.tcl > $3.log 2>&1 \
+    || { tail -5 $3.log; exit 1; }
+grep '^CONGESTION' $3.log > $3.tmp
+grep -q '^CONGESTION $2 done after' $3.tmp || { tail -5 $3.log; exit 1; }
+mv $3.tmp $3
+cat $3
+endef
+
+$(BUILD)/reports/7_groute_congestion.rpt: $(BUILD)/7_groute.odb flow/scripts/report_congestion.tcl
+	$(call congestion_report,$(BUILD)/7_groute.odb,$(DESIGN)_7_groute,$@)
+
+$(BUILD)/reports/6_final_congestion.rpt: $(BUILD)/6_final.odb flow/scripts/report_congestion.tcl
+	$(call congestion_report,$(BUILD)/6_final.odb,$(DESIGN),$@)
+
+$(BUILD)/7_groute_congestion.png: $(BUILD)/reports/7_groute_congestion.rpt flow/scripts/congestion_map.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/scripts/congestion_map.py --title "$(DESIGN) 7_groute gcell congestion" \
+	    $(BUILD)/reports/7_groute_congestion.csv $@
 
 # ---------------------------------------------------------------- GDS
 # The platform's KLayout technology carries the layer map; its LEF paths are

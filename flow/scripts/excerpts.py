@@ -53,7 +53,8 @@ lines.append("")
 
 # ---------------------------------------------------------------- congestion
 lines.append("Global-route congestion (flow logs, total line of each report)")
-# The base's global route and repair round, or a revision's own session
+# The base's global route and repair round, or a revision's own session,
+# whose incremental global route prints no table
 flow_logs = ("7_groute.log", "8_eco.log") if (flow_build / "7_groute.log").exists() else ("6_final.log",)
 for log in flow_logs:
     log_path = flow_build / log
@@ -62,7 +63,27 @@ for log in flow_logs:
         continue
     totals = [line.rstrip() for line in log_path.read_text().splitlines()
               if re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%", line)]
-    lines.append(f"  {log}: " + (totals[-1] if totals else "no congestion report"))
+    lines.append(f"  {log}: " + (totals[-1] if totals else "no congestion table"))
+lines.append("")
+
+# Gcell reports of flow/scripts/report_congestion.tcl: the stage's own
+# global routes, and the final netlist global routed in memory
+lines.append("Gcell congestion (reports/*_congestion.rpt: demand over free tracks, worst gcell, detailed wires)")
+reports = ("7_groute_congestion.rpt", "6_final_congestion.rpt") if (flow_build / "7_groute.log").exists() \
+    else ("6_final_congestion.rpt",)
+for report_name in reports:
+    report_path = flow_build / "reports" / report_name
+    if not report_path.exists():
+        lines.append(f"  {report_name}: not present (make pictures writes it)")
+        continue
+    report_lines = [line.split(" ", 2)[2] for line in report_path.read_text().splitlines()
+                    if line.startswith("CONGESTION ")]
+    if not any(line.startswith("done after") for line in report_lines):
+        raise SystemExit(f"excerpts.py: {report_path} is incomplete")
+    lines.append(f"  {report_name}:")
+    hot = [line for line in report_lines if line.startswith("hot ")]
+    lines.extend(f"    {line}" for line in report_lines if not line.startswith(("hot ", "done after")))
+    lines.extend(f"    {line}" for line in hot[:3])
 lines.append("")
 
 # ---------------------------------------------------------------- DRC
