@@ -11,7 +11,9 @@ The plan was reviewed against the requirements before any design work. Each
 finding is a concrete case that fails on the plan as it was first written.
 Findings R1 to R18 come from the first review and S1 to S4 from a second
 review of the plan. E1 to E8 come from a review of the late changes, their
-patches and their procedure (section 10). The fixes are part of *Snare-OFR
+patches and their procedure (section 10), and P1 to P10 from a review of the
+spare-cell plan (section 11) with the floorplan and the densities of the
+base's regions. The fixes are part of *Snare-OFR
 specification*, and the sections cited below are its sections.
 
 Each row names the testbench run (``tb/snare_ofr_tb.sv`` with its plusarg),
@@ -394,6 +396,83 @@ The findings, with their severity, fix and covering run, are listed below.
        and place, and the placement check of the sign-off run of
        ``signoff/snare_ofr_eco2.toml``.
 
+   * - P1
+     - The insertion script set dont_touch on each spare and tie net before
+       connecting them, and the database refuses that (ODB-0369 on
+       ``spare_00_tie_0``), so ``make place`` stopped at the spare stage.
+     - Serious
+     - Every connection is made first and dont_touch is set last.
+     - Trial P9 (``flow/scripts/spares.tcl``), and every later placement
+   * - P2
+     - Spare flops with CLK tied low are register clock pins without a
+       clock, which OpenSTA's ``check_setup`` reports as unclocked, so
+       sign-off's ``constrained`` check could fail on them.
+     - Serious
+     - No change. Sign-off's early run on P9's placement, with 114 tied spare
+       flops, passed ``constrained`` (19 of 19 items), and its ``equiv``,
+       ``rtl``, ``structure`` and ``crossings`` checks passed on the same
+       database.
+     - Early sign-off on P9; the release 1.1 sign-off run
+   * - P3
+     - The use of a spare in section 11.5 fails in the database, since a
+       pin of a dont_touch cell or net cannot be reconnected (ODB-0370,
+       ODB-0372).
+     - Minor
+     - Section 11.5 step 1 takes the mark off the used spare and its tie
+       net first.
+     - Specification only; no fix with spares has been made
+   * - P4
+     - A used spare flop that is hung on a leaf but left off its chain
+       passed the floorplan check, because the scan checks skipped every
+       ``spare_*`` flop.
+     - Minor
+     - Only unused spare flops (D on the group's tie net) are skipped. A
+       used one must be on a chain and on ``scan_en``.
+     - ``flow/scripts/check_floorplan.tcl``; floorplan check on P9
+   * - P5
+     - The SRAM clock buffers on the channels' clock rows have no spare
+       within 20 um (82 um from the west backward channel to the nearest
+       spare buffer), so a change there cannot be metal-only.
+     - Minor
+     - Not served, and section 11.1 says so. The channels are kept clear
+       for the macro nets.
+     - None
+   * - P6
+     - The lanes are copies of one module, so a lane fix repeats in ten
+       engines, but the first grid gave the lanes 15 groups for 29,766
+       cells and left three lane columns without a spare flop.
+     - Minor
+     - One column of groups on each lane column's centre line (25 groups
+       in the lanes, 57 in all).
+     - Trial P9 and the floorplan check's reach by kind
+   * - P7
+     - A group needs four tie cells, not the three that section 11.2 gave,
+       since CLK counts as an input (38 inputs at 12 a tie cell).
+     - Minor
+     - Section 11.2 gives four.
+     - Trial P9 (228 tie cells for 57 groups)
+   * - P8
+     - A spare flop within 20 um of a leaf's centre can still widen a leaf
+       that is already 20 um across beyond the 22 um rule of section 7.6.
+     - Minor
+     - Section 11.5 asks the fix to keep the rule or to measure the leaf's
+       clock-pin slew before it is accepted.
+     - Specification only
+   * - P9
+     - The budget check did not see a revision that moves or resizes an
+       unused spare.
+     - Minor
+     - A moved or resized spare counts as moved, and a removed one fails
+       the check.
+     - ``tests/checks/eco_checks_bad.sh`` (spare removed), budget check of
+       each revision
+   * - P10
+     - RVT spare gates are slow for a fix on a path with little slack: an
+       XOR2 driving 6 fF at SS takes 30.5 ps in RVT and 22.4 ps in LVT,
+       against 14.5 ps of setup slack at the base's worst path.
+     - Minor
+     - Spare gates are LVT (section 11.2). The SLVT share is unchanged.
+     - Floorplan check (SLVT share, spare masters)
 
 2 Verification notes
 ====================
