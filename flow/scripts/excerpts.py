@@ -96,6 +96,18 @@ for item in report["checks"]["drc"]["items"]:
     lines.append(f"  {item['status']:4} {item['name']:12} {item['text'].split(';')[0][:90]}")
 lines.append("")
 
+# ---------------------------------------------------------------- spare groups
+lines.append("Spare-cell groups (own floorplan check on the final database)")
+floorplan_log = flow_build / "checks" / "floorplan_final.log"
+if not floorplan_log.exists():
+    raise SystemExit(f"excerpts.py: {floorplan_log} is missing")
+spare_lines = [line.rstrip() for line in floorplan_log.read_text().splitlines()
+               if re.match(r"^CHECK (PASS|FAIL|NOTE) +(spare_|slvt_share)", line)]
+if not spare_lines:
+    raise SystemExit(f"excerpts.py: no spare lines in {floorplan_log}")
+lines.extend(f"  {line[6:][:150]}" for line in spare_lines)
+lines.append("")
+
 # ---------------------------------------------------------------- IR
 lines.append("Static IR drop")
 for item in report["checks"]["ir"]["items"]:

@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. spares.rst
+.. Spare-cell groups of the base: run record
+.. ----------------------------------------------------------------------------
+
+=============================
+Spare-cell groups: run record
+=============================
+
+Release 1.0 had no spare cells, so a fix after tape-out would have needed
+new cells and a new base layer set. Release 1.1 adds 57 groups of spare
+cells to the base, by the plan of *Snare-OFR specification*, section 11.
+This record gives the trial that set the plan's figures and the figures of
+the release run.
+
+1 Stage
+=======
+
+Placement is split into three stages, each with its own database, so that
+the spare stage can be rerun alone:
+
+=====================  ==========================  =============================================
+Stage                  Script                      Database
+=====================  ==========================  =============================================
+Global placement       ``global_place.tcl``        ``5_1_global.odb``
+Spare groups           ``spares.tcl``              ``5_2_spares.odb``
+Scan, repair, legal    ``place.tcl``               ``5_place.odb``
+=====================  ==========================  =============================================
+
+The spare stage reads the global placement, lays the group centres on a
+24 um grid with one column in each lane, adds groups where a logic cell
+is over 18 um from every centre, and places each group's members on two
+rows around its centre. The legalizer of the next stage places them with
+the rest. The stage prints the groups and the cells by kind and area.
+
+2 Trial P9
+==========
+
+Trial P9 ran the three stages on the scan database of run S6 (the same
+netlist, outline and grid), at 4 threads. The first version of the
+stage stopped on ODB-0369, since it set dont_touch before connecting the
+tie nets, and a first sign-off probe stopped in its netlist reader, since a
+tie cell and its net shared the name ``spare_00_tie_0``. Both were fixed
+before the figures below. Its log lines were these:
+
+.. code-block:: text
+
+   SPARES 57 groups (54 on the grid, 20 grid points dropped, 3 added for reach), 1140 cells, 138.8 um2
+   SPARES 1.97% of 57940 design cells (taps excluded), 1.60% of their 8664 um2
+   CHECK PASS spare_reach_gate       16.0 um from a logic cell to its nearest spare gate, bound 20.0 um, 58496 cells
+   CHECK PASS spare_reach_flop       16.9 um from a logic cell to its nearest spare flop, bound 20.0 um, 58496 cells
+   CHECK NOTE spare_utilization     placed cells 8902 um2 with spares, 8764 um2 without (spares 138.8 um2);
+              with macros 47.91% and 47.51% of the core less keep-out
+
+Sign-off was run on P9's placed database in two partial runs. The early
+run (``make early``) passed ``placement``, ``constrained`` (19 of 19),
+``exceptions`` and ``sdc``, with the 114 spare flops' clock pins tied low.
+A run of ``equiv``, ``rtl``, ``structure`` and ``crossings`` on the same
+database, with run S6's synthesized netlist, passed all four. The spare
+flops have no output load, and no check listed them.
+
+The floorplan check was seen to fail on P9 with the spare cells east of
+x = 180 um moved 60 um west (``tests/flow/damage_spares.tcl``): both
+``spare_reach_gate`` and ``spare_reach_flop`` failed. The budget check
+failed on P9 with one spare gate removed (``tests/checks/eco_checks_bad.sh``).
+
+3 Not run
+=========
+
+- No fix has been made with a spare. Section 11.5 of the specification
+  gives the steps, and no script carries them out.
+- The spare gates' pin access after routing was not checked beyond the
+  router's own report of the release run.
