@@ -58,9 +58,11 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells may move
+# Only new and resized cells may move. The taps were LOCKED before and
+# stay so
 set added   {}
 set resized {}
+set locked  {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
@@ -69,15 +71,14 @@ foreach inst [$block getInsts] {
         lappend resized $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 if {[llength $added] || [llength $resized]} {
     detailed_placement
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 set moved {}
@@ -129,17 +130,21 @@ puts [format "ECO cells added %d, resized %d, moved %d, removed %d; nets reroute
 
 global_route -end_incremental -congestion_report_file [file join $reports 8_eco_congestion.rpt]
 
+check_placement -verbose
+
 # ---------------------------------------------------------------- detailed route
-# With no net changed the routed wires stand as they are
+# The route runs in sessions of its own (eco_route.tcl), which check antennas
+# and write the routed database. With no net changed the routed wires stand
+# as they are
 source [file join $::env(PROJECT_ROOT) flow scripts eco_route.tcl]
+set antenna_report [file join $reports 8_eco_antennas.rpt]
 if {$rerouted} {
-    eco_detailed_route $block [file join $reports 8_eco_drc.rpt] ECO
+    eco_detailed_route_sessions $block [file join $build_dir 8_eco_groute.odb] \
+        [file join $build_dir 8_eco.odb] [file join $reports 8_eco_drc.rpt] $antenna_report ECO
 } else {
     puts "ECO detailed route attempts 0"
     puts "ECO router violations 0"
+    check_antennas -report_file $antenna_report
+    write_db [file join $build_dir 8_eco.odb]
 }
-check_placement -verbose
-check_antennas -report_file [file join $reports 8_eco_antennas.rpt]
-
-write_db [file join $build_dir 8_eco.odb]
 puts "ECO done after [expr {[clock seconds] - $start}] s"

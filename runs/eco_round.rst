@@ -1,0 +1,195 @@
+.. ----------------------------------------------------------------------------
+.. eco_round.rst
+.. Router markers of the base's ECO round: cause and fix
+.. ----------------------------------------------------------------------------
+
+==============================
+ECO round markers: run record
+==============================
+
+The base's ECO round (``flow/scripts/eco.tcl`` with
+``flow/scripts/eco_route.tcl``) repairs the routed database
+``8_route.odb`` and routes the nets it changed. In run S6 it added 149
+cells, resized 3 and rerouted 304 nets, took 4,088 s, and ended with 743
+router markers in ``reports/8_eco_drc.rpt``, while sign-off's DRC passed on
+the GDS. This record gives the cause of those markers, the fix, and the
+trial that proves it. Run S6 means the release run's files; the trials made
+here are named ECO-round trial T1 and so on. The checker runs of sections 2
+and 3 read copies of run S6's databases.
+
+1 What the router printed in run S6
+===================================
+
+The first ``detailed_route`` of the round read the design and ran two full
+passes, which ended at 1,785 and 743 markers. The third pass stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 10% with 743 violations.
+   [ERROR DRT-1231] Pin u_axi_regs.reg_table\[20\]$_SDFFE_PP0P_/SI does not have access point
+   ECO router stopped on a pin of u_axi_regs.reg_table\[20\]$_SDFFE_PP0P_ without access; its nets are routed again
+   [INFO DRT-0165] Start pin access.
+
+The second ``detailed_route``, in the same session, printed no
+``DRT-0149 Reading tech and libs`` and no ``DRT-0150 Reading design``. It
+went on with the router's design in memory, and its first pass began with
+the stopped run's markers:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 743 violations.
+   [INFO DRT-0199]   Number of violations = 2543.
+   Metal Spacing      804    567      0     27 ...
+
+The 804 metal spacing markers on M1 are twice the 402 of the stopped run.
+The count fell to 1,486, 1,437 and 745 in the next three passes, and then
+stayed at 744 and 743 for 61 passes of 0 to 4 s each. The final report
+holds exactly the table of the stopped run's second pass, by type and by
+layer (402 metal spacing on M1, 271 on M2, 15 shorts on M2, and so on).
+
+2 What the checker finds in the databases
+=========================================
+
+``drt::check_drc -output_file`` was run on each database in a session of
+its own (8 threads, about 3 minutes and 25 GB each). A marker is counted as
+the same in two reports when its type, sources and box agree. The results
+are given below.
+
+=================================  =======  ===================================
+Database                           Markers  Against the router's 743 of run S6
+=================================  =======  ===================================
+Run S6, ``8_route.odb``            714      none of them
+Run S6, ``8_eco.odb``              725      none of them; 701 as in
+                                            ``8_route.odb``
+Run S6, ``6_final.odb``            725      none of them
+Run S6, ECO 1 ``6_final.odb``      724      none of them; 722 as in
+                                            ``8_eco.odb``
+=================================  =======  ===================================
+
+So not one of the router's 743 markers is in the written geometry. The
+checker does see about 720 markers in every routed database, the first
+route's included, that no router pass reported (475 end-of-line keep-out,
+113 metal spacing, 55 end-of-line spacing, 48 corner spacing and 23 minimum
+width in ``8_route.odb``, 640 of them within one net). They are the same
+markers before and after the ECO round and in the ECO 1 revision, and
+sign-off's DRC passes on all of these layouts. They were not studied
+further here.
+
+3 The tree's non-default rule
+=============================
+
+157 nets carry the tree's non-default rules (``CTS_NDR_0`` to
+``CTS_NDR_56``: width 18 nm and spacing 36 nm on M1 to M3, 24 and 48 nm on
+M4 and M5, 32 and 64 nm on M6 and M7). None of them had its pins changed by
+the round, yet 672 of the router's 743 markers name one of them. The
+checker finds 10 markers on them in ``8_eco.odb``.
+
+In a box of 50 by 30 um (x 40 to 90 um, y 40 to 70 um) that holds 56 of the
+router's markers, 49 of them on these nets, the checker gave 14 markers with
+the rules in place, 14 with every net's rule set to NULL, and again 14 with
+the rules' spacing set to 200 nm on every layer. The last case shows that
+``drt::check_drc`` does not judge these rules at all, so the comparison
+with the rules taken off proves nothing by itself.
+
+The wires of the layout were therefore measured directly. In run S6's
+``6_final.def``, no wire of these nets on M3 to M7 (1,595 segments) has
+another net's wire on the same layer closer than the rule's spacing. On M2,
+38 of 478 segments have a neighbour at 18 nm, all of them pieces of 36 to
+162 nm at a pin, where the router tapers to the default rule. The first
+route met the rule, and the first route and both ECO revisions ended at 0
+router violations with it. The rule is kept, and the tree stage needs no
+change.
+
+No wire is FIXED: every one of the 62,340 signal nets of ``8_route.odb`` is
+ROUTED, and only VDD and VSS are special. The round's placement lock did
+release the 3,031 tap cells, which were LOCKED before it, to PLACED. They
+did not move.
+
+4 Cause
+=======
+
+The router keeps its design in memory from one ``detailed_route`` to the
+next within a session, markers included, and reads no database on the
+second call. The DRT-1231 retry of ``eco_route.tcl`` called
+``detailed_route`` again in the session that had just stopped. The second
+call therefore began with the stopped run's 743 markers and routed the
+design clean around them: its own markers fell to 2 in its fourth pass and
+to none in its 19th. It could not remove markers that no longer matched any
+shape, and reported them at the end.
+
+The DRT-1231 stop itself happens at the same pin in runs S3, S5 and S6, on
+a flop that the round did not change and that has no new neighbour. Its
+cause inside the router is not known.
+
+5 Fix
+=====
+
+``eco_route.tcl`` now routes each attempt of the ECO round in an
+``openroad`` session of its own (``eco_detailed_route_sessions``). The
+round's session writes the block to ``8_eco_groute.odb`` and starts a new
+session with the same thread count, which reads that database, routes it,
+checks antennas and writes ``8_eco.odb``, or records the pin at which the
+router stopped. After DRT-1231 the round's session destroys the wires of
+that cell's nets, writes the database again and starts another session,
+three at most. The router's report is always that of a session that read
+the database from disk. ``eco.tcl`` checks placement before the route and
+leaves the antenna check and ``write_db`` to the route's session. It also
+keeps the tap cells LOCKED, restoring PLACED only on the cells that it
+locked itself.
+
+``eco_detailed_route``, which the revision session (``revision.tcl``) calls
+to go on with the routed block in its own session, no longer retries after
+DRT-1231: it stops with an error, since a second call there would start
+from the stopped router's state. Neither revision of run S6 met DRT-1231.
+
+6 Before and after
+==================
+
+Trial T1 ran the round with the changed scripts on copies of run S6's
+``8_route.odb`` and ``8_route.spef``, on 8 threads, in a build folder of
+its own (``eco_round/t1``, log ``8_eco.log``). Its repair
+was that of run S6 (149 cells added, 3 resized, 304 nets rerouted). The
+first attempt repeated run S6's to the pass (1,785 and 743 markers) and
+stopped with DRT-1231 at the same pin. The second attempt read the database
+in a new session, and its passes ended at 1,800, 743, 694, 2 and 0 markers
+in 29.0 minutes. The antenna check found 0 violations. The figures of both
+runs are given below, the router's from ``reports/8_eco_drc.rpt`` and the
+checker's from ``drt::check_drc`` on the written ``8_eco.odb``.
+
+==============================  ==================  ==================
+Item                            Run S6              Trial T1
+==============================  ==================  ==================
+Metal spacing (router)          680                 0
+Short (router)                  28                  0
+End-of-line keep-out (router)   22                  0
+Cut spacing table (router)      10                  0
+End-of-line spacing (router)    3                   0
+Router markers, total           743                 0
+Detailed-route attempts         2                   2
+Passes, first attempt           2, stopped in 3rd   2, stopped in 3rd
+Passes, second attempt          65                  5
+Round time                      4,088 s             3,752 s
+Router peak memory              26.7 GB             24.1 GB
+Checker markers in 8_eco.odb    725                 725, the same ones
+==============================  ==================  ==================
+
+The layout that run S6 wrote and that of trial T1 give the same 725
+checker markers, so the second attempt of run S6 had routed as cleanly as
+that of T1, and only its report was wrong. The round still pays about
+27 minutes for the first attempt that stops on DRT-1231.
+
+7 Not run or not checked
+========================
+
+- The base flow after the round (finish, GDS, sign-off) was not run on
+  trial T1's database.
+- Trial T1 ran before the tap cells were kept LOCKED. That change was
+  checked in a session on ``8_route.odb`` (62,216 PLACED, 9 FIRM and 3,031
+  LOCKED before and after), not in a round.
+- The revision session was not rerun, and its new stop on DRT-1231 has not
+  been met in a run.
+- The roughly 720 markers that only the checker reports were not explained.
+- The cause of DRT-1231 inside the router was not found, so the first
+  attempt's time is not saved.
