@@ -725,12 +725,20 @@ Leaf span                         At most 22 um across its sinks
 Larger leaf                       Split by bisection, each part but one driven
                                   by a copy of the leaf driver at its centre,
                                   fed from the driver's input
-Leaf driver                       Within 6 um of the centre of its sinks, fixed
-                                  on a legal site there before legalization
+Clock gate on a shared leaf       A gate more than 50 um from the driver of a
+                                  leaf that also feeds tree buffers gets a copy
+                                  of that driver at its clock pin, fed from the
+                                  leaf
+Leaf driver                       Within 6 um of the centre of its sinks, one
+                                  sink included, fixed on a legal site there
+                                  before legalization, unless it also feeds
+                                  tree buffers
 SRAM clock                        One BUFx12 at each SRAM clock pin, on the
                                   clock rows of its channel (section 8.4), fed
-                                  from an ungated net at least 140 ps ahead of
-                                  the register mean and delayed to that mean
+                                  from an ungated net at least 140 ps ahead
+                                  of the register mean, other than a clock
+                                  gate's own copy net, and delayed to that
+                                  mean
 ================================  ==============================================
 
 The limits follow from the routed design of run R1 and sign-off S2. There,
@@ -746,6 +754,49 @@ the legalizer had moved 18 of them 35 um away. With these rules the
 estimate after the tree gives at most 42 ps at a register clock pin at TT
 and 63.7 ps at SS (run C9), and the routed figures are in section 7.6.1.
 
+The clock gates are treated as sinks by the same rules. The tree builder
+puts them on a tree of their own, in clusters of up to 4 gates within
+168 um, and its latency balancer then adds delay buffers to the same
+leaves. Such a leaf is not split, because its driver also feeds those
+buffers, so a gate on it can lie far from its driver. In sign-off run S6
+the gate ``u_window_unit.u_gate_hold.u_icg`` stood 96 um from its leaf
+driver, beside one delay buffer, and its clock pin reached 84.8 ps at TT on
+the final extraction. A distant gate therefore gets a copy of the leaf
+driver at its clock pin, fed from the leaf, so that the long wire ends at
+a buffer input and the gate's own wire is short. This adds one buffer to
+the gate's branch. A copy fed from the driver's input, as the parts of a
+split register leaf are, kept the depth of the tree but moved the long
+wires to the upper nets of the gates' tree, and at global route the mean
+register arrival at SS came 15 ps later and hold repair added 884 buffers,
+against 148 for S6. The SRAM clock buffers, whose wires are up to 165 um
+long, do not join a gate's copy net.
+
+Each copy makes its gate's registers about one buffer later. With a copy
+for every gate over 22 um from its driver, a trial on the placement of S6
+took the port registers to 39.9 ps from the mean register arrival at
+global route, against 27.8 ps in S6 and the 45.5 ps that sign-off allows
+after routing. In S6's final extraction the gates at 40 and 32 um from
+their drivers read 39.3 and 28.2 ps at TT, and only the gate at 96 um was
+over the limit, so the copy is kept for gates over 50 um. The table below
+compares that 22 um trial with S6, up to global route. Clock-pin slews
+after the tree are estimates from placement (wires on M5), and those at
+global route are read on its parasitics at SS. The release run gives the
+routed figures of the 50 um rule (section 7.6.1).
+
+=============================================  ==========  ===========
+Item                                           S6          22 um trial
+=============================================  ==========  ===========
+Worst clock-gate pin after the tree, TT        55.6 ps     20.8 ps
+Worst clock-gate pin after the tree, SS        61.7 ps     27.4 ps
+Worst clock-gate pin at global route, SS       not read    30.6 ps
+Worst register pin after the tree, TT          30.5 ps     30.5 ps
+Worst SRAM pin after the tree, TT              42.3 ps     42.3 ps
+Latest register arrival, global route, SS      443.5 ps    436.9 ps
+Mean register arrival, global route, SS        384.2 ps    394.7 ps
+Port registers from the mean, global route     27.8 ps     39.9 ps
+Hold buffers added at global route             148         318
+=============================================  ==========  ===========
+
 Each scan chain keeps its flops, but is reordered after the tree so that it
 visits its gated branches one after another, each branch's leaves one after
 another and each leaf's flops by nearest neighbour. This took the hops
@@ -756,15 +807,20 @@ hold repair pays for, since the flow leaves ``scan_en`` free.
 The clock-tree targets are given below. The project's clock-tree check
 (``signoff/checks/clock_tree.tcl``, target ``clock-tree`` of
 ``signoff/checks/checks.mk``) measures the first two on the routed design at
-the slow and fast corners in both modes, and sign-off's clocks check
-measures the clock-pin slew at TT and the port-register offset.
+the slow and fast corners and the third at TT, in both modes, and
+sign-off's clocks check measures the clock-pin slew at TT and the
+port-register offset. The clock-pin slew limit holds for every clock sink:
+the CLK pins of registers and clock gates (ICG cells) and the SRAM clock
+pins. The check reports the worst pin of each kind on the final extraction
+and fails on any pin over 60 ps. A flop whose clock pin no clock reaches,
+such as a spare flop with its clock tied low, is not a clock sink.
 
 ================================================  ============================
 Item                                              Target
 ================================================  ============================
 Insertion delay of each tree, latest sink         At most 455 ps
 Mean arrivals of the ``clk`` and ``aclk`` trees   At most 30 ps apart
-Clock-pin slew at TT, registers and SRAMs         At most 60 ps
+Clock-pin slew at TT (registers, SRAMs, gates)    At most 60 ps
 Port registers from the mean arrival              At most 45.5 ps (``clk``)
 SRAM clock pins from the register mean            Within 15 ps (plan)
 ================================================  ============================

@@ -80,8 +80,27 @@ puts "CTS trees built after [expr {[clock seconds] - $start}] s"
 # driver at its centre, fed from the driver's own input, so that the tree
 # keeps its depth, and a driver farther than cluster_diameter from its own
 # part moves to it.
+#
+# The tree builder puts the clock gates on its macro tree, in clusters of up
+# to 4 within 168 um, and its latency balancer then hangs delay buffers on
+# the same leaves. Such a leaf has loads other than clock pins, so its driver
+# stays where it is, and each clock gate farther than gate_reach from it
+# gets a copy of the driver at its clock pin, fed from the leaf itself.
+# In run S6 the gate u_window_unit.u_gate_hold.u_icg stood 96 um from its
+# leaf driver, beside a delay buffer, and reached 84.8 ps at TT after
+# routing; the next gates, at 40 and 32 um, reached 39.3 and 28.2 ps. Each
+# copy makes its gate's registers about a buffer later, so only gates
+# beyond gate_reach get one: with copies for every gate over 22 um, the
+# port registers of a trial on S6's placement stood 39.9 ps from the mean
+# register arrival at SS at global route, against 27.8 ps in S6 and the
+# 45.5 ps that sign-off allows after routing. Fed from the driver's input
+# instead, as a split register leaf is, the copies moved their long wires
+# to the upper nets of the gates' tree: the mean register arrival at SS
+# came 15 ps later at global route, and hold repair there added 884
+# buffers, against 148.
 set cluster_size     16
 set cluster_diameter 22
+set gate_reach       50
 
 proc pin_point {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -105,48 +124,73 @@ proc bisect {points size diameter} {
 
 set split_nets 0
 set split_buffers 0
+set gate_buffers 0
 set moved_drivers 0
 foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
     set driver NULL
     set sinks {}
+    set gates {}
     set other 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
+            lassign [$iterm getAvgXY] found output_x output_y
         } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend sinks [pin_point $iterm]
+            if {[string match ICG* [$master getName]]} {
+                lappend gates [pin_point $iterm]
+            }
         } else {
             incr other
         }
     }
-    if {$driver eq "NULL" || $other || ![llength $sinks]} continue
+    if {$driver eq "NULL" || ![llength $sinks]} continue
     if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set groups [bisect $sinks $cluster_size $cluster_diameter]
 
-    lassign [$driver getLocation] driver_x driver_y
-    set nearest 0
-    set best 1e18
-    set index 0
-    foreach group $groups {
-        set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
-        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $index
-            set near_x $cx
-            set near_y $cy
+    # Shared leaf: only the distant clock gates leave it
+    if {$other} {
+        set far {}
+        foreach point $gates {
+            if {abs([lindex $point 1] - $output_x) + abs([lindex $point 2] - $output_y) > $gate_reach * 1000} {
+                lappend far $point
+            }
         }
-        incr index
-    }
-    if {[llength $groups] < 2 && $best <= $cluster_diameter * 1000} continue
-    if {$best > $cluster_diameter * 1000} {
-        $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
-        incr moved_drivers
+        if {![llength $far]} continue
+        set groups [bisect $far $cluster_size $cluster_diameter]
+        set nearest -1
+        incr gate_buffers [llength $groups]
+    } else {
+        set groups [bisect $sinks $cluster_size $cluster_diameter]
+
+        lassign [$driver getLocation] driver_x driver_y
+        set nearest 0
+        set best 1e18
+        set index 0
+        foreach group $groups {
+            set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+            set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $index
+                set near_x $cx
+                set near_y $cy
+            }
+            incr index
+        }
+        if {[llength $groups] < 2 && $best <= $cluster_diameter * 1000} continue
+        if {$best > $cluster_diameter * 1000} {
+            $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+            incr moved_drivers
+        }
     }
 
     set input_net [[$driver findITerm A] getNet]
+    if {$nearest < 0} {
+        set input_net $net
+    }
     if {$input_net eq "NULL"} {
         error "leaf split: [$driver getName] has no input net"
     }
@@ -181,7 +225,7 @@ foreach net [$block getNets] {
     }
     incr split_nets
 }
-puts "CTS $split_nets leaves split by $split_buffers driver copies, $moved_drivers drivers moved to their sinks (at most $cluster_size sinks within $cluster_diameter um)"
+puts "CTS $split_nets leaves split by $split_buffers driver copies ($gate_buffers for clock gates on shared leaves), $moved_drivers drivers moved to their sinks (at most $cluster_size sinks within $cluster_diameter um)"
 
 # ---------------------------------------------------------------- leaf drivers
 # The lane columns hold 70 to 77% of their sites after repair, with few gaps
@@ -189,7 +233,9 @@ puts "CTS $split_nets leaves split by $split_buffers driver copies, $moved_drive
 # up to 35 um into the empty mouth of the forward channel, and their leaves
 # reached 56 ps at TT before routing. Each leaf driver more than
 # leaf_reach um from the centre of its sinks is therefore fixed on a legal
-# site there first, and the cells that it covers move aside instead.
+# site there first, and the cells that it covers move aside instead. A
+# driver with a single sink, such as a clock gate's own copy, is fixed the
+# same way; a driver that also feeds tree buffers stays where it is.
 set leaf_reach 6.0
 set site_width_dbu 54
 set row_height_dbu 270
@@ -217,16 +263,21 @@ proc free_span {taken y x1 x2} {
 
 set fixed_drivers {}
 foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
     set driver NULL
     set sinks {}
+    set tree_loads 0
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set driver $inst
+        } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend sinks [pin_point $iterm]
+        } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            incr tree_loads
         }
     }
-    if {$driver eq "NULL" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {$driver eq "NULL" || ![llength $sinks] || $tree_loads || ![string match BUF* [[$driver getMaster] getName]]} continue
     set cx [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 1}]] / [llength $sinks]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 2}]] / [llength $sinks]}]
     set box [$driver getBBox]
@@ -358,7 +409,10 @@ proc mean_arrival {clock_name} {
 # Among the early nets a micron to the SRAM weighs as much as wire_weight ps
 # of delay chain. The buffer and the wire ahead of it add 100 to 120 ps, so
 # with a margin of 80 ps the backward SRAMs were clocked 25 to 29 ps after
-# the register mean.
+# the register mean. A clock gate's own copy net is no candidate, so that an
+# SRAM's long wire never loads that gate: in a trial of this stage on the
+# placement of run S6, the four forward SRAMs took the copy net of the gate
+# u_window_unit.u_gate_window.u_icg, with wires of 48 to 92 um.
 set early_margin 140
 set wire_weight  4.0
 set register_mean [mean_arrival clk]
@@ -379,13 +433,14 @@ while {[llength $pending]} {
     }
 }
 
+set gate_copy_nets [lmap site $gate_sites {lindex $site 1}]
 set candidates {}
 foreach net $tree_nets {
     set driver NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [$net getName] in $gate_copy_nets} continue
     set gap [expr {$register_mean - $early_margin - [pin_arrival [$driver getName]/Y]}]
     if {$gap < 0} continue
     lappend candidates [list $net $gap {*}[$driver getLocation]]
@@ -482,7 +537,7 @@ write_db [file join $build_dir 6_cts.odb]
 # ---------------------------------------------------------------- reports
 report_clock_arrivals cts
 report_clock_slacks cts
-report_clock_pin_slew CTS "at SS and FF"
+report_clock_pin_slew CTS "at SS" 60.0 slow
 report_unbuffered_ports CTS
 report_worst_slack -max
 report_worst_slack -min

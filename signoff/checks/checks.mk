@@ -55,8 +55,10 @@ four-state:
 scan-shift:
 	$(CHECKS_DIR)/scan_shift.sh $(SCAN_SOURCE) $(CHECKS_OUT)/scan_shift
 
+# Insertion and balance at SS and FF, clock-pin slew of registers, SRAMs and
+# clock gates at TT
 clock-tree:
-	$(CHECKS_DIR)/timing_sessions.sh clock_tree $(CHECKS_DIR)/clock_tree.tcl "slow fast" \
+	$(CHECKS_DIR)/timing_sessions.sh clock_tree $(CHECKS_DIR)/clock_tree.tcl "slow fast typical" \
 	    $(CHECKS_OUT)/clock_tree $(TIMING_SOURCE) $(TIMING_SPEF)
 
 flat-timing:

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # clock_tree.tcl
-# Insertion delay, tree balance and clock-path slew
+# Insertion delay, tree balance and clock slew
 # ------------------------------------------------------------------------------
 
 source [file join $::env(PROJECT_ROOT) signoff checks load_corner.tcl]
@@ -19,6 +19,11 @@ set insertion_limit 455.0
 # Skew at the port registers themselves is judged by sign-off's clocks check
 # and is not repeated here.
 set offset_limit 30.0
+
+# Every clock pin, of registers, SRAMs and clock gates alike, is held to
+# 60 ps of slew at TT (specification, section 7.6). Insertion and balance
+# are judged at the slow and fast corners, clock-pin slew at typical.
+set pin_slew_limit 60.0
 
 set failures {}
 set figures  {}
@@ -44,6 +49,7 @@ foreach clock {clk aclk} {
     set unclocked 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         dict set register_pins [get_full_name $pin] 1
+        if {$corner eq "typical"} continue
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
             lappend arrivals $arrival
@@ -51,6 +57,7 @@ foreach clock {clk aclk} {
             incr unclocked
         }
     }
+    if {$corner eq "typical"} continue
     if {$unclocked} {
         lappend failures "$unclocked $clock register clock pins get no rising clock edge"
     }
@@ -74,6 +81,76 @@ if {[dict size $means] == 2} {
     lappend figures [format "tree_offset_ps=%.1f" $offset]
     if {$offset > $offset_limit} {
         lappend failures [format "trees' mean arrivals %.1f ps apart, over %.0f" $offset $offset_limit]
+    }
+}
+
+# ---------------------------------------------------------------- clock-pin slew at TT
+# Register and SRAM clock pins are those that a clock reaches; a clock gate's
+# is its CLK pin, when a clock reaches it. A spare flop whose clock is tied
+# is no sink and is not counted.
+proc pin_slew {pin} {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] || max(abs($rise), abs($fall)) > 1e9} {
+        return ""
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+if {$corner eq "typical"} {
+    set kinds {register SRAM "clock gate"}
+    foreach kind $kinds {
+        dict set kind_pins $kind {}
+    }
+    foreach clock {clk aclk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            set kind [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "SRAM" : "register"}]
+            dict lappend kind_pins $kind $pin
+        }
+    }
+    foreach cell [get_cells -quiet * -filter "ref_name =~ ICG*"] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK" && [get_property $pin is_clock]} {
+                dict lappend kind_pins "clock gate" $pin
+            }
+        }
+    }
+
+    foreach kind $kinds {
+        set label [dict get {register register SRAM sram "clock gate" gate} $kind]
+        set measured {}
+        set unmeasured 0
+        foreach pin [dict get $kind_pins $kind] {
+            set slew [pin_slew $pin]
+            if {$slew eq ""} {
+                incr unmeasured
+                continue
+            }
+            lappend measured [list [get_full_name $pin] $slew]
+        }
+        if {![llength [dict get $kind_pins $kind]]} {
+            lappend failures "no $kind clock pin is reached by a clock"
+            continue
+        }
+        if {$unmeasured} {
+            lappend failures "$unmeasured $kind clock pins without a slew"
+        }
+        if {![llength $measured]} continue
+        set measured [lsort -real -decreasing -index 1 $measured]
+        lassign [lindex $measured 0] worst_pin worst
+        lappend figures [format "clock_pin_slew_%s_ps=%.1f (%s, %d pins, worst at %s)" \
+            $label $worst $kind [llength $measured] $worst_pin]
+        set over {}
+        foreach entry $measured {
+            if {[lindex $entry 1] > $pin_slew_limit} {
+                lappend over [format "%s %.1f ps" {*}$entry]
+            }
+        }
+        if {[llength $over]} {
+            lappend failures [format "%d of %d %s clock pins over %.0f ps at TT: %s" [llength $over] \
+                [llength $measured] $kind $pin_slew_limit [join [lrange $over 0 4] {, }]]
+        }
     }
 }
 

@@ -129,6 +129,61 @@ else
     damage_failed flat_timing "clk period not found in constraints/func.sdc"
 fi
 
+# ---------------------------------------------------------------- clock tree: a clock gate on a distant leaf
+# In a copy of the database, the first clock gate by name leaves its own leaf
+# for the buffered register leaf farthest from it; timed at TT on parasitics
+# estimated from placement, its clock pin must be named over the limit
+cat > "$out/distant_gate.tcl" <<'TCL'
+read_db $::env(DAMAGE_ODB)
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] && [string first {[} $name] < 0} {
+        lappend gates $name
+    }
+}
+set gate [$block findInst [lindex [lsort $gates] 0]]
+set pin [$gate findITerm CLK]
+lassign [$pin getAvgXY] found gate_x gate_y
+set farthest NULL
+set distance 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq [$pin getNet]} continue
+    set driver NULL
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr sinks
+        }
+    }
+    if {$driver eq "NULL" || !$sinks || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x y
+    set span [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1e3}]
+    if {$span > $distance} {
+        set distance $span
+        set farthest $net
+    }
+}
+set own [[$pin getNet] getName]
+$pin disconnect
+$pin connect $farthest
+puts [format "DAMAGE %s from %s to %s, %.1f um from its driver" [$gate getName] $own [$farthest getName] $distance]
+write_db $::env(DAMAGE_OUT)
+TCL
+DAMAGE_ODB=$scan_source DAMAGE_OUT=$out/clock_gate_far.odb \
+    openroad -exit -no_splash -threads 1 "$out/distant_gate.tcl" > "$out/distant_gate.log" 2>&1
+gate=$(sed -n 's/^DAMAGE \([^ ]*\) from .*/\1/p' "$out/distant_gate.log")
+if [ -n "$gate" ] && [ -f "$out/clock_gate_far.odb" ]; then
+    grep '^DAMAGE' "$out/distant_gate.log" | sed 's/^/BADINPUT   /'
+    expect_failure clock_tree_gate "clock gate clock pins over 60 ps at TT: (.*, )?${gate//./\\.}/CLK" \
+        "$checks/timing_sessions.sh" clock_tree "$checks/clock_tree.tcl" typical "$out/clock_tree_gate" "$out/clock_gate_far.odb"
+else
+    damage_failed clock_tree_gate "no clock gate moved in a copy of $scan_source (see $out/distant_gate.log)"
+fi
+
 # ---------------------------------------------------------------- verdict
 if [ "$wrong" -eq 0 ]; then
     echo "BADINPUT PASS every own check failed on its damaged input"
