@@ -125,6 +125,7 @@ proc bisect {points size diameter} {
 set split_nets 0
 set split_buffers 0
 set gate_buffers 0
+set gate_copy_nets {}
 set moved_drivers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -220,6 +221,9 @@ foreach net [$block getNets] {
         $clone setLocation $cx $cy
         $clone setPlacementStatus PLACED
         [$block findNet $name] setSigType CLOCK
+        if {$nearest < 0} {
+            lappend gate_copy_nets $name
+        }
         incr split_buffers
         incr index
     }
@@ -433,7 +437,6 @@ while {[llength $pending]} {
     }
 }
 
-set gate_copy_nets [lmap site $gate_sites {lindex $site 1}]
 set candidates {}
 foreach net $tree_nets {
     set driver NULL
