@@ -130,6 +130,24 @@ puts [format "ECO cells added %d, resized %d, moved %d, removed %d; nets reroute
 
 global_route -end_incremental -congestion_report_file [file join $reports 8_eco_congestion.rpt]
 
+# ---------------------------------------------------------------- every wire
+# An incremental detailed route of this round stopped with DRT-1231 in runs
+# S3 to S6 once, and in run S7, on the base with spare cells, in each of
+# three attempts, each time on a pin of another untouched flop in its third
+# pass. The cause inside the router is not known. The first detailed route,
+# which routes every net from its guides, has never stopped so, so every
+# signal net now loses its wires and is routed again from its guides.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "ECO wires of $unrouted further nets removed; every signal net is routed again"
+
 check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
