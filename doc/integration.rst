@@ -20,7 +20,10 @@ from run S6, one ``make signoff`` from a clean checkout that built the base
 and both ECO revisions and signed off the base and ECO 1, and for ECO 2 from
 its sign-off after a repair session on S6's ECO 2 database (run S6e2)
 (``runs/closure.rst`` for the base, ``runs/revisions.rst`` for the
-revisions).
+revisions). They describe release 1.0. Release 1.1 adds spare-cell groups
+to the base (specification, section 11), which change neither the pins nor
+the views' interface, and moves every wire of the base, so its timing,
+power and IR figures will be renewed from release 1.1's clean run.
 
 
 1 Instances

@@ -772,19 +772,19 @@ against 148 for S6. The SRAM clock buffers, whose wires are up to 165 um
 long, do not join a gate's copy net.
 
 Each copy makes its gate's registers about one buffer later. With a copy
-for every gate over 22 um from its driver, a trial on the placement of S6
+for every gate over 22 um from its driver, trial C10 on the placement of S6
 took the port registers to 39.9 ps from the mean register arrival at
 global route, against 27.8 ps in S6 and the 45.5 ps that sign-off allows
 after routing. In S6's final extraction the gates at 40 and 32 um from
 their drivers read 39.3 and 28.2 ps at TT, and only the gate at 96 um was
 over the limit, so the copy is kept for gates over 50 um. The table below
-compares that 22 um trial with S6, up to global route. Clock-pin slews
+compares C10 with S6, up to global route. Clock-pin slews
 after the tree are estimates from placement (wires on M5), and those at
 global route are read on its parasitics at SS. The release run gives the
 routed figures of the 50 um rule (section 7.6.1).
 
 =============================================  ==========  ===========
-Item                                           S6          22 um trial
+Item                                           S6          C10
 =============================================  ==========  ===========
 Worst clock-gate pin after the tree, TT        55.6 ps     20.8 ps
 Worst clock-gate pin after the tree, SS        61.7 ps     27.4 ps

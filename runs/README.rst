@@ -54,6 +54,10 @@ S6     0d0e5be    sign-off    +14.5 ps    0           --          +6.0 ps   --  
 S6e1   0d0e5be    sign-off    +14.7 ps    0           --          +5.9 ps   --        0    --
 S6e2a  0d0e5be    sign-off    -35.2 ps    -54.0       --          +5.8 ps   --        0    --
 S6e2   36b0506    sign-off    +25.5 ps    0           --          +5.4 ps   --        0    --
+P9     c712c44    placed      +24.6 ps    0           --          --        --        --   16,460
+C10    (f)        CTS, GRT    -17.6 ps    -39.1       +1.0 ps     +9.8 ps   0         --   16,815
+C11    60f2992    CTS, GRT    +11.0 ps    0           +8.6 ps     +10.0 ps  0         --   16,931
+T1     (g)        ECO on S6   --          --          --          --        --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -89,3 +93,14 @@ session, which ran at 36b0506 on S6e2a's database. All are recorded in
 ``revisions.rst``, with excerpts in ``excerpts_S6_snare_ofr_eco1.txt`` and
 ``excerpts_S6_snare_ofr_eco2.txt``; the base's are in
 ``excerpts_S6_snare_ofr.txt``.
+
+P9, C10, C11 and T1 are trials for release 1.1, each on run S6's databases
+with the same netlist. P9 is the placement with the spare-cell groups, run
+from S6's scan database (``runs/spares.rst``). (f) C10 is the tree stage
+with a driver copy for every clock gate over 22 um from its leaf driver,
+on S6's placement, with a version of ``cts.tcl`` that was not committed
+(specification, section 7.6). C11 is the committed tree stage, with copies
+for gates over 50 um, and its global route, on P9's placement. (g) T1 is
+the base's ECO round of d168fbd on S6's routed database, with the lock
+release of the taps as before that commit (``runs/eco_round.rst``).
+

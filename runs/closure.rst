@@ -359,3 +359,43 @@ on flat timing only). ECO 2 was then repaired on its routed database by a
 second session and signed off again (``revisions.rst``, section 3), so its
 final figures come from S6's first session, the repair session and a
 sign-off run after them, not from one ``make signoff``.
+
+12 Release 1.1 attempt (S7) and its continuation (S7b)
+======================================================
+
+S7 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone
+of 60f2992 with an empty ``build/``, started at 13:50:39. It carried the
+spare-cell groups (``spares.rst``), the clock-gate rule of the tree stage
+(``clock_gates.rst``) and the ECO round in sessions of its own
+(``eco_round.rst``). Twelve threads were taken, against eight in S6, to
+shorten the detailed routes. Its base part is summarized below.
+
+=================================  ==========  ===============================
+Stage                              Ended       Result
+=================================  ==========  ===============================
+Synthesis to scan                  13:53:48    the same 4_scan database as S6,
+                                               byte for byte
+Global placement, spares, repair   13:59:41    57 groups, 1,140 spare cells;
+                                               reach 16.0 um (gates) and
+                                               16.9 um (flops)
+Clock trees                        14:04:34    worst clock-gate pin 30.5 ps
+                                               at TT, estimated
+Global route and repair            14:09:28    0 overflow, setup +8.6 ps,
+                                               hold +10.0 ps, port registers
+                                               30.7 ps from the mean
+Detailed route                     14:44:53    2,102 s, 0 router violations
+ECO round                          15:50:54    206 added, 3 resized, 415 nets;
+                                               DRT-1231 in each of three
+                                               attempts, round failed
+=================================  ==========  ===============================
+
+The placement and tree figures equal those of trials P9 and C11, which ran
+the same scripts on S6's scan database. The round's failure ended the run
+(``make signoff exit 2 at 15:51:00``), and no revision was built. Its cause
+and the change that followed are in ``eco_round.rst``, sections 7 and 8.
+
+S7b continued S7's build in the same checkout, brought to 4c2e734, with
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` from 15:53. Since only
+``eco.tcl`` had changed, make reran the ECO round and the stages after it,
+and reused S7's stages up to the detailed route. S7b is therefore not a
+clean run from an empty ``build/``, and release 1.1 is not declared on it.

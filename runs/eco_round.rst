@@ -140,9 +140,9 @@ keeps the tap cells LOCKED, restoring PLACED only on the cells that it
 locked itself.
 
 ``eco_detailed_route``, which the revision session (``revision.tcl``) calls
-to go on with the routed block in its own session, no longer retries after
-DRT-1231: it stops with an error, since a second call there would start
-from the stopped router's state. Neither revision of run S6 met DRT-1231.
+to go on with the routed block in its own session, keeps its retry in the
+same session after DRT-1231, and says that its report then holds the
+stopped attempt's markers. No revision met DRT-1231 in runs S3 to S6.
 
 6 Before and after
 ==================
@@ -180,16 +180,49 @@ checker markers, so the second attempt of run S6 had routed as cleanly as
 that of T1, and only its report was wrong. The round still pays about
 27 minutes for the first attempt that stops on DRT-1231.
 
-7 Not run or not checked
+7 Run S7: DRT-1231 in every attempt
+===================================
+
+Run S7 (``make signoff`` at 60f2992, 12 threads, on the base with spare
+cells) reached the round with the fix above. Its repair added 206 cells,
+resized 3 and changed 415 nets. Each of the three attempts stopped with
+DRT-1231 in its third pass, each on a pin of another flop that the round
+had not touched, and the round failed after 3,600 s:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_window_unit.stage_window\[657\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_window_unit.older_v\[7\]\[6\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_config_copy.row\[7\]$_SDFFE_PP0P_/SE does not have access point
+   Error: eco.tcl, 149 ECO detailed route failed: access {u_config_copy.row\[7\]$_SDFFE_PP0P_}
+
+The first two passes of each attempt ended at 1,658 to 1,691 and at 736 to
+737 markers. So the stop is not bound to one pin, and destroying the
+wires of the stopped cell's nets only moves it. In runs S3 to S6 the
+retry in the same session had gone on, since the router kept its first
+attempt's state in memory, and had hidden the question behind its stale
+report.
+
+8 Second fix: every net routed again
+====================================
+
+The first detailed route, which routes every net from its guides, has
+never stopped with DRT-1231. After its repair, ``eco.tcl`` therefore takes
+the wires off every signal net, keeping the guides of the global route,
+and the route session routes the whole design again. The session
+handling of section 5 stays, with its retry after DRT-1231 as a fallback.
+The repair's cells keep their places, and only the wires change, so the
+slack of the final database can differ from that of the repair's
+extraction by what a second route gives. Run S7b continued S7's build
+from its detailed route with this change (``closure.rst``, section 12).
+
+9 Not run or not checked
 ========================
 
-- The base flow after the round (finish, GDS, sign-off) was not run on
-  trial T1's database.
 - Trial T1 ran before the tap cells were kept LOCKED. That change was
   checked in a session on ``8_route.odb`` (62,216 PLACED, 9 FIRM and 3,031
   LOCKED before and after), not in a round.
-- The revision session was not rerun, and its new stop on DRT-1231 has not
-  been met in a run.
+- The revision session's retry in the same session has not been met in a
+  run, and its report would hold the stopped attempt's markers.
 - The roughly 720 markers that only the checker reports were not explained.
-- The cause of DRT-1231 inside the router was not found, so the first
-  attempt's time is not saved.
+- The cause of DRT-1231 inside the router was not found.
