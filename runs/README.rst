@@ -77,10 +77,12 @@ short excerpts of S1 and S2 in ``excerpts_S1.txt`` and ``excerpts_S2.txt``
 clean checkout, which rebuilt R1 exactly.
 ``trial_synthesis.rst`` records the cell counts that set LANES. The picture
 ``snare_ofr_placed.png`` shows run P8 (``make image``: cells, macros,
-blockages and the M5 to M7 straps), and ``snare_ofr_routed.png`` shows the
-base of S6 (wires on M2 to M7, blockages, pins), drawn by
-``flow/scripts/layout_image.py --routed`` from its final DEF; the picture of
-S4's base is the same file byte for byte.
+blockages and the M5 to M7 straps). ``snare_ofr_routed.png`` shows the
+base of S7b (cell density, macros, keep-out, channels, the 57 spare groups
+and the pins by side), drawn by ``flow/scripts/layout_image.py`` from its
+final DEF, and ``snare_ofr_congestion.png`` the global route of S7 (demand
+over free tracks per gcell and layer), drawn by
+``flow/scripts/congestion_map.py``. S7b reused S7's global route.
 
 S5 and S6 are whole runs of ``make signoff`` from an empty ``build/``
 (``closure.rst``, sections 10 and 11). S5 was fast-forwarded to b2bbdf8

@@ -204,8 +204,9 @@ for name, (master, x, y, orient) in design["components"].items():
     if masters[master]["class"].startswith("BLOCK"):
         macros.append((name, master, (x0, y0, x1, y1)))
         continue
-    if re.search(r"(^|[./])spare_", name):
-        spares.append((x0, y0, x1, y1))
+    spare = re.search(r"(?:^|[./])spare_(\d+)_", name)
+    if spare:
+        spares.append((spare.group(1), x0, y0, x1, y1))
     if not counted(master):
         continue
     cells += 1
@@ -258,21 +259,19 @@ for name, master, (x0, y0, x1, y1) in sorted(macros):
     macro_keys.append((key, name))
 
 # ---------------------------------------------------------------- spare cells
-# Spare cells are marked one by one and framed in groups of neighbours
-# closer than one bin
-groups = []
-for cell in spares:
-    joined = [group for group in groups
-              if cell[0] < group[2] + BIN and cell[2] > group[0] - BIN and cell[1] < group[3] + BIN and cell[3] > group[1] - BIN]
-    merged = list(cell)
-    for group in joined:
-        merged = [min(merged[0], group[0]), min(merged[1], group[1]), max(merged[2], group[2]), max(merged[3], group[3])]
-        groups.remove(group)
-    groups.append(merged)
-for x0, y0, x1, y1 in spares:
+# Spare cells are marked one by one and framed by group, the number in
+# their names (spare_GG_KIND_N)
+groups = {}
+for group, x0, y0, x1, y1 in spares:
+    if group in groups:
+        old = groups[group]
+        groups[group] = [min(old[0], x0), min(old[1], y0), max(old[2], x1), max(old[3], y1)]
+    else:
+        groups[group] = [x0, y0, x1, y1]
+for group, x0, y0, x1, y1 in spares:
     centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
     box(spare_layer, centre_x - 0.6, centre_y - 0.6, centre_x + 0.6, centre_y + 0.6)
-for x0, y0, x1, y1 in groups:
+for x0, y0, x1, y1 in groups.values():
     frame(spare_layer, x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5, 0.6)
 
 # ---------------------------------------------------------------- pins
