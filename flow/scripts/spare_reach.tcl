@@ -67,11 +67,18 @@ verdict [expr {[dict size $groups] > 0 && ![llength $incomplete] && ![llength $w
 # judged here.
 set used {}
 set unprotected {}
+set unsupplied {}
 set gate_points {}
 set flop_points {}
 dict for {group members} $groups {
     foreach member $members {
         lassign $member kind inst
+        foreach supply {VDD VSS} {
+            set iterm [$inst findITerm $supply]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+                lappend unsupplied [$inst getName]/$supply
+            }
+        }
         set tied 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -101,6 +108,8 @@ dict for {group members} $groups {
 verdict [expr {![llength $unprotected]}] spare_protection \
     [format "%d unused gates or tie cells without dont_touch %s; %d spares used by a fix %s" \
         [llength $unprotected] [lrange $unprotected 0 4] [llength $used] [lrange $used 0 4]]
+verdict [expr {![llength $unsupplied]}] spare_supply \
+    [format "%d spare supply pins off VDD and VSS %s" [llength $unsupplied] [lrange $unsupplied 0 4]]
 
 # ---------------------------------------------------------------- reach
 # Distance from each logic cell's centre to the nearest unused spare of a

@@ -203,6 +203,7 @@ proc make_cell {master_name name x y} {
 set counts {}
 set areas  {}
 set group_index 0
+set protected_all {}
 foreach centre $centres {
     lassign $centre cx cy
     set prefix [format "spare_%02d" $group_index]
@@ -254,12 +255,17 @@ foreach centre $centres {
             + [$master getWidth] * [$master getHeight] / 1e6}]
         incr tie_index
     }
-    foreach object $protected {
-        $object setDoNotTouch 1
-    }
+    lappend protected_all {*}$protected
     incr group_index
 }
+
+# Supply pins first, since the database connects no pin of a dont_touch
+# cell: in run S7 global_connect after the mark left 1,026 spare gates and
+# tie cells without VDD and VSS, and sign-off's grid and IR checks failed
 global_connect
+foreach object $protected_all {
+    $object setDoNotTouch 1
+}
 
 # ---------------------------------------------------------------- report
 set total_cells 0
