@@ -58,6 +58,8 @@ P9     c712c44    placed      +24.6 ps    0           --          --        --  
 C10    (f)        CTS, GRT    -17.6 ps    -39.1       +1.0 ps     +9.8 ps   0         --   16,815
 C11    60f2992    CTS, GRT    +11.0 ps    0           +8.6 ps     +10.0 ps  0         --   16,931
 T1     (g)        ECO on S6   --          --          --          --        --        0    --
+S7     60f2992    ECO round   --          --          +8.6 ps     +10.0 ps  0         --   --
+S7b    4c2e734    sign-off    +1.0 ps     0           --          +8.7 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -105,4 +107,12 @@ on S6's placement, with a version of ``cts.tcl`` that was not committed
 for gates over 50 um, and its global route, on P9's placement. (g) T1 is
 the base's ECO round of d168fbd on S6's routed database, with the lock
 release of the taps as before that commit (``runs/eco_round.rst``).
+
+S7 is ``make signoff`` from an empty ``build/`` at 60f2992 for release
+1.1. It stopped in the base's ECO round on DRT-1231 and built no revision;
+its GRT column is the global route after the tree. S7b continued S7's build
+at 4c2e734 from the detailed route. Its base failed sign-off on grid and
+IR, since the spares had no supply pins connected, and passed the other 25
+checks and every own check (``closure.rst``, section 12).
+The base's excerpts of S7b are ``excerpts_S7b_snare_ofr.txt``.
 

@@ -72,17 +72,18 @@ estimates from placement at TT, and the final ones come from the own
 clock-tree check on the final extraction at TT.
 
 ==========================  =========  =========  ===========  ============
-Pin kind                    S6, tree   S7, tree   S6, final    S7, final
+Pin kind                    S6, tree   S7, tree   S6, final    S7b, final
 ==========================  =========  =========  ===========  ============
-Register                    30.5 ps    30.5 ps    31.0 ps      S7_REG
-SRAM                        42.3 ps    42.3 ps    43.1 ps      S7_SRAM
-Clock gate                  55.6 ps    30.5 ps    84.8 ps      S7_GATE
+Register                    30.5 ps    30.5 ps    31.0 ps      33.5 ps
+SRAM                        42.3 ps    42.3 ps    43.1 ps      43.1 ps
+Clock gate                  55.6 ps    30.5 ps    84.8 ps      35.4 ps
 ==========================  =========  =========  ===========  ============
 
 4 Not run
 =========
 
-- C10 and C11 were not routed. The routed figures are those of run S7.
+- C10 and C11 were not routed. The routed figures are those of run S7b,
+  which continued S7 from its detailed route (``closure.rst``, section 12).
 - Register leaves that carry one of the tree builder's dummy load cells
   are not split either. In S6, 707 of 957 register and gate leaves had one,
   and lane leaves of 17 to 21 sinks stayed, against the 16-sink rule of

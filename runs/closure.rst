@@ -399,3 +399,58 @@ S7b continued S7's build in the same checkout, brought to 4c2e734, with
 ``eco.tcl`` had changed, make reran the ECO round and the stages after it,
 and reused S7's stages up to the detailed route. S7b is therefore not a
 clean run from an empty ``build/``, and release 1.1 is not declared on it.
+
+S7b's ECO round repaired S7's routed database again (206 added, 3 resized,
+415 nets changed, the same repair as S7's), took the wires off the other
+62,237 signal nets, and routed the whole design in one session: seven
+passes (16,241, 2,790, 2,037, 73, 10, 10 and 0 markers) and 0 router
+violations, in 2,380 s against S6's 4,088 s. The finish stage read the
+clock pins on the final extraction at TT as 33.5 ps (registers), 43.1 ps
+(SRAMs) and 35.4 ps (clock gates, ``u_window_unit.u_gate_window.u_icg``).
+
+The base's sign-off failed on two checks, and passed 25:
+
+.. code-block:: text
+
+   FAIL  grid   pins 2052 supply pins are on no net of their kind (global_connect ties cells
+                that were added late): spare_15_nor2_1/VDD, spare_15_nor2_1/VSS, ...
+   ERROR ir     the current of spare_15_nor2_1, spare_10_oai21_0, spare_10_aoi22_0 and 1023 more
+                cannot be counted, since their supply pins are on no supply net
+
+The spare stage had marked its gates and tie cells dont_touch before
+``global_connect``, and the database connects no pin of a dont_touch cell,
+so 1,026 spare cells had no VDD or VSS. The own checks passed, since none
+looked at the spares' supply pins. The spare stage now connects the supply
+pins before it marks the cells (7a26f57), and the floorplan check judges
+them (``spare_supply``). On S7b's base that check fails with 2,052 pins.
+The other figures of S7b's base are given below.
+
+=========================================  ==================================
+Item                                       S7b base
+=========================================  ==================================
+Setup at SS / TT / FF (func)               +1.0 / +153.1 / +223.9 ps
+                                           (SS: start_pending to
+                                           cfg_table[187], as in S6)
+Hold at SS / TT / FF                       +23.3 / +15.2 / +8.7 ps
+Register clock-pin slew at TT              33.5 ps (sign-off)
+Port registers from the mean, SS           36.3 ps (limit 45.5)
+Clock tree (own check)                     ``clk`` 417.3 ps, ``aclk``
+                                           400.1 ps, offset 27.7 ps; pins at
+                                           TT 33.5 (registers), 43.1 (SRAMs),
+                                           35.4 ps (gates)
+Flat timing (own check)                    setup +1.0 ps, hold +7.6 ps
+Scan shift (own check)                     10,465 flops, 285 to 679 a chain
+Spare groups (own check)                   57 groups, reach 16.0 and 16.9 um
+Placed cells, SLVT share                   63,524 with 1,140 spares, 16.1%
+Equivalence                                10,469 registers and 77 outputs
+Loop reserve for ECO 1 (loop report)       +123.1 ps
+Power at the workload                      56.44 mW
+DRC, LVS, routing                          pass, pass, 0 router violations
+=========================================  ==================================
+
+The base's worst setup path at SS has 13.5 ps less slack than in S6. The
+repair was made on the first route's extraction, while the final wires
+come from the second route, and the spares and the gate copy changed the
+placement and the tree as well; how much of the 13.5 ps each change
+accounts for was not measured. The slack is still above 0, but leaves
+ECO 2, whose cones load this path, less room than in S6.

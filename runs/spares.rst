@@ -64,7 +64,38 @@ x = 180 um moved 60 um west (``tests/flow/damage_spares.tcl``): both
 ``spare_reach_gate`` and ``spare_reach_flop`` failed. The budget check
 failed on P9 with one spare gate removed (``tests/checks/eco_checks_bad.sh``).
 
-3 Not run
+3 Runs S7 and S7b
+=================
+
+Run S7 built the same placement as P9 from an empty ``build/`` (the same
+log lines and check figures). Its continuation S7b took it to a final
+database, on which the own floorplan check gave 57 whole groups and the
+same reach (16.0 um to a spare gate and 16.9 um to a spare flop, over
+62,271 logic cells), 63,524 placed cells with 1,140 spares, and an SLVT
+share of 16.1%. The legalizer spread some groups in the upper lane rows
+over up to 12 um, as the routed picture shows.
+
+Sign-off failed S7b's base on grid and IR, since 2,052 supply pins of
+1,026 spare gates and tie cells were on no net. The spare stage had set
+dont_touch before ``global_connect``, and the database connects no pin of
+a dont_touch cell. None of the own checks looked at those pins, and the
+partial sign-off runs on P9 left grid and IR out. The spare stage now
+connects the supply pins before it marks the cells, and the floorplan
+check has an item ``spare_supply``, which fails on S7b's base:
+
+.. code-block:: text
+
+   CHECK FAIL spare_supply           2052 spare supply pins off VDD and VSS spare_15_nor2_1/VDD ...
+
+On the fixed stage's own database (S7's global placement, spares inserted
+again at 7a26f57) the item passes with 0 pins off. A copy of S7b's final
+database, with the spares' supply pins connected by a script that lifts
+and restores dont_touch, was given to sign-off's grid, power and IR checks:
+grid passed 7 of 7 items, power 4 of 4 (56.44 mW), and IR 2 of 2 (1.262%
+on VDD and 1.228% on VSS, both at forward SRAM 3). The script's copy is
+not a flow result, and no layout has been built with the fixed stage.
+
+4 Not run
 =========
 
 - No fix has been made with a spare. Section 11.5 of the specification

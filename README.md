@@ -1,8 +1,35 @@
 # Snare-OFR
 
-Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros.
+Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros. From release 1.1 on, the base carries 57 groups of spare cells for metal-only fixes.
 
-![Routed layout of the base, run S6](runs/snare_ofr_routed.png)
+![Routed base of run S7b: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
+
+## Release 1.1 (not yet declared)
+
+Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause. Its changes are all in main; what it still lacks is one clean `make signoff` that passes all three revisions, then `make release`.
+
+| Change since 1.0 | Files | Record |
+|---|---|---|
+| 57 spare-cell groups (16 cells each: 2 scan flops, 14 LVT gates, and 4 RVT tie cells), one column of groups in every lane, inserted after global placement by a stage of its own and legalized with the rest; the floorplan check judges them whole, unused, dont_touch and within 20 um of every logic cell, for gates and flops apart | `flow/scripts/spares.tcl`, `spare_plan.tcl`, `spare_reach.tcl`, `global_place.tcl`, `place.tcl`; specification section 11; review findings P1 to P10 | `runs/spares.rst` |
+| Every clock pin held to 60 ps at TT, clock gates included: a gate more than 50 um from the driver of a shared leaf gets its own copy of that driver; the own clock-tree check judges registers, SRAMs and gates at TT | `flow/scripts/cts.tcl`, `reports.tcl`, `signoff/checks/clock_tree.tcl`; specification 7.6 | `runs/clock_gates.rst` |
+| The base's ECO round: its 743 markers of S6 were the stopped first attempt's, kept in the router's memory by the retry, and none was in the layout; each attempt now runs in a session of its own, and every net is routed again from its guides after the repair, since S7 stopped on DRT-1231 in each of three incremental attempts | `flow/scripts/eco.tcl`, `eco_route.tcl` | `runs/eco_round.rst` |
+| ECO 1's 22 fewer timed endpoints are 11 carry-bit-2 D pins held at 0 by the patch, counted twice; ECO 1 also removes the four buffers that its load move left without loads | `eco/eco1.tcl`, `flow/scripts/report_endpoints.tcl` | `runs/eco1_endpoints.rst` |
+| Routed picture with cell density, macros and their names, keep-out, channels, spare groups and pins by side; global-route congestion map; revision pictures with added, changed and removed cells; a congestion report of every final database, revisions included | `flow/scripts/layout_image.py`, `congestion_map.py`, `report_congestion.tcl` | this README, `runs/` pictures |
+| The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
+
+**Status.** S7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 after 2 hours (three incremental attempts, each on another untouched flop), and built no revision. The round was then changed to route every net again (4c2e734), and S7b continued S7's build from its detailed route with that change. S7b's base routed with 0 router violations in one attempt and passed every own check and 25 sign-off checks, but sign-off failed grid and IR: the spare stage had marked its gates and tie cells dont_touch before connecting their supply pins, so 1,026 spares had no VDD or VSS. The spare stage was fixed at 7a26f57, and the floorplan check now judges those pins. S7b is not a clean run, its base fails sign-off, and its revisions were still being built when this README was written, so no figure of S7b stands for release 1.1 (`runs/closure.rst`, section 12).
+
+| S7b base (4c2e734) | Limit | Figure |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: grid and IR (spare supply pins), 25 checks passed |
+| Own checks | PASS | PASS (before the `spare_supply` check existed) |
+| Setup at SS / TT / FF (func) | >= 0 | +1.0 / +153.1 / +223.9 ps |
+| Hold at SS / TT / FF | >= 0 | +23.3 / +15.2 / +8.7 ps |
+| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.5, 43.1, 35.4 ps |
+| Port registers from the mean arrival, `clk` at SS | <= 45.5 ps | 36.3 ps |
+| Router markers at the end of the ECO round | 0 | 0, in 7 passes and 2,380 s (S6: 743 after 65 passes, 4,088 s) |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) |
+| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% |
 
 ## Release 1.0
 
@@ -18,9 +45,11 @@ The figures come from run S6, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in
 
 Each revision is made by a script on the base's routed database (`flow/scripts/revision.tcl` with `eco/eco1.tcl` or `eco/eco2.tcl`), within 1% of the base's 62,365 placed standard cells, with outline, pins, macros, power grid and clock tree unchanged. No revision carries both changes. The run records are `runs/closure.rst` (base) and `runs/revisions.rst` (revisions); the run table is `runs/README.rst`.
 
+Release 1.0 stays buildable from its own commit: `git worktree add ../snare-ofr-1.0 11b3439`, then `make signoff THREADS=8` in that folder, with its own empty `build/`. Its layout has no spare cells, and its figures below are those of S6.
+
 **RTL freeze**: the RTL is frozen at 6fc63ce, the last commit that changed `rtl/`. The freeze was declared in c51fab5, after the first full pass (runs R1, E1, S1 and S2), none of whose runs called for an RTL change. Each late change is a patch in `eco/`, applied by make to a copy of the RTL under `build/`.
 
-## Targets and results
+## Targets and results of release 1.0
 
 The figures of the base and ECO 1 are from run S6 at 0d0e5be, and those of ECO 2 from its sign-off run S6e2 after the repair session at 36b0506; they are sign-off's unless the row names an own check or a report.
 
@@ -68,11 +97,16 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **One clean run for all three.** No single `make signoff` has yet given SIGNOFF PASS for all three revisions. S6, from an empty `build/` at 0d0e5be, signed off the base and ECO 1, and failed ECO 2 on setup (-35.2 ps at SS) and one slew (322.1 ps against 320). The repair round that closed ECO 2 (`eco/eco2_repair.tcl`, the rule `repair_round` in `eco/revision.mk`) was added afterwards and run by hand on S6's ECO 2 database, through make's own macro; a whole `make signoff` with it in place has not been run (about 5 hours on this machine at 8 threads). ECO 1's layout rules did not change, so its S6 result stands for the committed files.
-- **The base's ECO round** (`make eco`): it adds 149 cells, stops once on DRT-1231 and then holds 743 router markers for over 60 passes (4,088 s in S6), while sign-off's routing check, DRC and LVS of the final database are clean. 601 of the markers name clock-tree nets and 331 a net with the tree's non-default rule; what causes them is not known (`runs/closure.rst`, section 7). The revisions' sessions route to 0 violations in four or five passes.
-- **Clock-gate clock pins**, which sign-off does not judge: `u_window_unit.u_gate_hold.u_icg` reaches 84.8 ps at TT on the final extraction (the finish stage's report in S6) against the 60 ps that the specification sets for register and SRAM pins; the SRAM clock pins reach 43.1 ps at TT in the same report.
-- **Incremental routing cost**: each revision's first router pass takes 11 to 13 minutes whatever the number of nets (6, 97 or 797), and the incremental global route writes no congestion report, so the excerpts of the revisions have none.
-- **DRC coverage**: each of the six sign-off and release runs of S6 checked the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
+- **Release 1.1 has no clean run.** S7, `make signoff` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 (three incremental attempts, each on another untouched flop). The round now routes every net again from its guides (4c2e734). S7b continued S7's build with that change, so it is not a clean run (`runs/closure.rst`, section 12). One whole `make signoff` at the current commit, then `make release`, is what release 1.1 still needs (about 4 hours at 12 threads).
+- **DRT-1231**: its cause inside the router is not known. The base's round avoids it by routing every net, and costs a full detailed route (about 40 minutes at 12 threads). A revision session still routes incrementally, and after DRT-1231 it retries in the same session, whose router report then holds the stopped attempt's markers. No revision met DRT-1231 in runs S3 to S6, but ECO 1 of S7b did, on `g_lane[2].u_median_lane.u_engine_u.voting[18]`.
+- **Setup margin**: S7b's base has +1.0 ps at SS on the same worst path as S6 (+14.5 ps), `start_pending` to `cfg_table[187]`, which ECO 2's cones load. Which of the changes (spares, gate copy, full route after the repair) took the margin was not measured, and ECO 2 may need more from its repair session than in S6.
+- **Spare supply pins**: the spare stage's fix (7a26f57) was checked on the spare stage's own database, where every spare pin is on VDD or VSS, and sign-off's grid and IR checks passed on a copy of S7b's base whose spares were connected by script (`runs/spares.rst`); no layout has been built with the fixed stage.
+- **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
+- **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach. The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
+- **Clock leaves**: leaves that carry one of the tree builder's dummy load cells are not split (707 of 957 in S6), so some lane leaves keep 17 to 21 sinks against the 16 of section 7.6. Their clock pins met 60 ps at TT in S6.
+- **Nets rerouted**: the revision stage counts the nets whose wires it destroyed (97 for ECO 1 and 797 for ECO 2 in S6), and sign-off's `frozen` check counts every net whose routing changed (365 and 1,414 in S6), since the router also moved neighbours.
+- **Integration notes** (`doc/integration.rst`) give the figures of release 1.0 (S6). They are to be renewed from release 1.1's run.
+- **DRC coverage**: each sign-off run checks the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
 - **Estimates**: the SRAMs have typical-only views, so macro-path slack, power, supply current and IR drop rest on them (`doc/integration.rst`, section 10).
 
 ## Layout of the repository
@@ -99,11 +133,11 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | Command | What it does |
 |---|---|
 | `make test` | model tests, unit benches, then `signoff run` of lock, design, bench, coverage and mutants (the test command; CI runs it) |
-| `make place` | synthesis, floorplan, power grid, scan flops and placement into `build/snare_ofr/`, then the floorplan and scan check |
+| `make place` | synthesis, floorplan, power grid, scan flops, global placement, the spare-cell groups, and repair and legalization into `build/snare_ofr/`, then the floorplan, scan and spare check |
 | `make report image` | congestion and timing estimate at global route, and the picture of the placed layout |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | the flow through placement with its checks, as CI runs it |
-| `make cts route eco finish gds` | clock trees, global and detailed routing, the incremental ECO round, finish (fill, netlist, SPEF, routed picture) and GDS |
+| `make cts route eco finish gds` | clock trees, global and detailed routing, the ECO round, finish (fill, netlist, SPEF, routed picture, congestion map and report) and GDS |
 | `make loop-report`, `make eco1-loop-report` | setup slack of every engine's decision loop at SS on the final extraction, for the base or a revision |
 | `make crossing-report` | slack of the paths between `clk` and `aclk` at SS and FF on the base's final extraction |
 | `make eco1-rtl eco2-rtl`, `make eco1-synth eco2-synth` | the patched RTL copies and their synthesis under `build/` |
@@ -112,6 +146,7 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | `make signoff` | the base to GDS, both revisions from its database, `signoff` of all three and the own checks of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); logs and a summary under `build/signoff_logs/` |
 | `make release` | `signoff run --release` of the three revisions side by side (`RELEASE_JOBS` each), after `make signoff` |
 | `make views` | the hand-off views of the three revisions |
+| `make pictures` | routed pictures and congestion reports of the base and each revision, and the base's congestion map |
 | `make own-checks`, `make own-checks-bad`, `make eco-checks-bad` | the base's own checks alone, and each own check on a damaged input, where it must fail |
 
-A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
+A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count, and S7 ran at 12. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
