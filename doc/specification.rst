@@ -846,7 +846,10 @@ Port registers from the ``clk`` mean       33.8 ps     20.4 ps
 =========================================  ==========  ==========
 
 The worst register clock-pin slew at TT is 31.0 ps, on 10,469 pins, and the
-worst SRAM clock pin reads 43.1 ps at TT after routing.
+worst SRAM clock pin reads 43.1 ps at TT after routing. With the clock-gate
+rule, run S7b (``runs/closure.rst``, section 12) read the worst pins at TT
+on its final extraction as 33.5 ps (registers), 43.1 ps (SRAMs) and 35.4 ps
+(clock gates), against 84.8 ps for the worst gate in S6.
 
 8 Floorplan
 ===========

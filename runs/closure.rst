@@ -453,4 +453,7 @@ repair was made on the first route's extraction, while the final wires
 come from the second route, and the spares and the gate copy changed the
 placement and the tree as well; how much of the 13.5 ps each change
 accounts for was not measured. The slack is still above 0, but leaves
-ECO 2, whose cones load this path, less room than in S6.
+ECO 2, whose cones load this path, less room than in S6. The
+``--record`` of S7b wrote the base's rows of ``signoff.csv`` in its own
+checkout. They are not committed, since that base failed sign-off, and the
+committed file keeps the rows of release 1.0.
