@@ -98,7 +98,7 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 ## What is open
 
 - **Release 1.1 has no clean run.** S7, `make signoff` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 (three incremental attempts, each on another untouched flop). The round now routes every net again from its guides (4c2e734). S7b continued S7's build with that change, so it is not a clean run (`runs/closure.rst`, section 12). One whole `make signoff` at the current commit, then `make release`, is what release 1.1 still needs (about 4 hours at 12 threads).
-- **DRT-1231**: its cause inside the router is not known. The base's round avoids it by routing every net, and costs a full detailed route (about 40 minutes at 12 threads). A revision session still routes incrementally, and after DRT-1231 it retries in the same session, whose router report then holds the stopped attempt's markers. No revision met DRT-1231 in runs S3 to S6, but ECO 1 of S7b did, on `g_lane[2].u_median_lane.u_engine_u.voting[18]`.
+- **DRT-1231**: its cause inside the router is not known. The base's round avoids it by routing every net, and costs a full detailed route (about 40 minutes at 12 threads). A revision session still routes incrementally, and after DRT-1231 it retries in the same session, whose router report then holds the stopped attempt's markers. No revision met DRT-1231 in runs S3 to S6, but ECO 1 of S7b met it twice in its session, on `g_lane[2].u_median_lane.u_engine_u.voting[18]` and then on `u_window_unit.stage_window[496]`, and a third stop ends the session. The revision sessions therefore need the same treatment as the base's round (every net routed again, or each attempt in a session of its own that finishes the revision), which was not made.
 - **Setup margin**: S7b's base has +1.0 ps at SS on the same worst path as S6 (+14.5 ps), `start_pending` to `cfg_table[187]`, which ECO 2's cones load. Which of the changes (spares, gate copy, full route after the repair) took the margin was not measured, and ECO 2 may need more from its repair session than in S6.
 - **Spare supply pins**: the spare stage's fix (7a26f57) was checked on the spare stage's own database, where every spare pin is on VDD or VSS, and sign-off's grid and IR checks passed on a copy of S7b's base whose spares were connected by script (`runs/spares.rst`); no layout has been built with the fixed stage.
 - **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
