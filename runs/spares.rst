@@ -88,7 +88,9 @@ check has an item ``spare_supply``, which fails on S7b's base:
    CHECK FAIL spare_supply           2052 spare supply pins off VDD and VSS spare_15_nor2_1/VDD ...
 
 On the fixed stage's own database (S7's global placement, spares inserted
-again at 7a26f57) the item passes with 0 pins off. A copy of S7b's final
+again at 7a26f57) the item passes with 0 pins off, and so it does on the
+placed database of ``.ci/run`` at 7a26f57 (``make ci-flow`` from an empty
+``build/``). A copy of S7b's final
 database, with the spares' supply pins connected by a script that lifts
 and restores dont_touch, was given to sign-off's grid, power and IR checks:
 grid passed 7 of 7 items, power 4 of 4 (56.44 mW), and IR 2 of 2 (1.262%
