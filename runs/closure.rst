@@ -457,3 +457,11 @@ ECO 2, whose cones load this path, less room than in S6. The
 ``--record`` of S7b wrote the base's rows of ``signoff.csv`` in its own
 checkout. They are not committed, since that base failed sign-off, and the
 committed file keeps the rows of release 1.0.
+
+ECO 1's session of S7b then stopped twice on DRT-1231 in its incremental
+route (``g_lane[2].u_median_lane.u_engine_u.voting[18]`` and
+``u_window_unit.stage_window[496]``), each time retrying in the same
+session. S7b was stopped there by hand at about 17:27, since its base had
+already failed sign-off and no result of it could stand for the release.
+No revision of S7b was signed off.
+

@@ -17,7 +17,7 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | Routed picture with cell density, macros and their names, keep-out, channels, spare groups and pins by side; global-route congestion map; revision pictures with added, changed and removed cells; a congestion report of every final database, revisions included | `flow/scripts/layout_image.py`, `congestion_map.py`, `report_congestion.tcl` | this README, `runs/` pictures |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
-**Status.** S7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 after 2 hours (three incremental attempts, each on another untouched flop), and built no revision. The round was then changed to route every net again (4c2e734), and S7b continued S7's build from its detailed route with that change. S7b's base routed with 0 router violations in one attempt and passed every own check and 25 sign-off checks, but sign-off failed grid and IR: the spare stage had marked its gates and tie cells dont_touch before connecting their supply pins, so 1,026 spares had no VDD or VSS. The spare stage was fixed at 7a26f57, and the floorplan check now judges those pins. S7b is not a clean run, its base fails sign-off, and its revisions were still being built when this README was written, so no figure of S7b stands for release 1.1 (`runs/closure.rst`, section 12).
+**Status.** S7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 after 2 hours (three incremental attempts, each on another untouched flop), and built no revision. The round was then changed to route every net again (4c2e734), and S7b continued S7's build from its detailed route with that change. S7b's base routed with 0 router violations in one attempt and passed every own check and 25 sign-off checks, but sign-off failed grid and IR: the spare stage had marked its gates and tie cells dont_touch before connecting their supply pins, so 1,026 spares had no VDD or VSS. The spare stage was fixed at 7a26f57, and the floorplan check now judges those pins. S7b is not a clean run and its base fails sign-off, so no figure of S7b stands for release 1.1. S7b was stopped in ECO 1's session, after two stops on DRT-1231 there, before any revision was signed off (`runs/closure.rst`, section 12).
 
 | S7b base (4c2e734) | Limit | Figure |
 |---|---|---|
