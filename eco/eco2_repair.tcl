@@ -10,10 +10,12 @@
 # SS in the base), and their wires change its neighbours' routes, which took
 # that path to -35.2 ps at SS in run S6, with one new net over the slew
 # limit. Slew repair, then sizing, buffering and pin swaps, mend them on the
-# extracted wires; unchanged cells stay locked, and only the nets of changed
-# cells are routed again. With no violation nothing changes.
+# extracted wires; unchanged cells stay locked. Once any net changes, every
+# signal net is routed again from its guides (flow/scripts/revision.tcl),
+# so setup and hold are repaired below their margins, not only below zero.
+# With every corner above both margins and no slew miss nothing changes.
 
-set setup_margin 10
+set setup_margin 15
 set hold_margin  5
 
 proc worst_slack {side} {
@@ -38,11 +40,11 @@ puts [format "ECO2 repair before: worst setup %.1f ps, worst hold %.1f ps" \
 # SDC's 320 ps. The small margin leaves base nets below the limit alone.
 repair_design -slew_margin 3 -cap_margin 3
 
-if {$setup_before < 0} {
+if {$setup_before < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 4 \
         -skip_gate_cloning -skip_buffer_removal
 }
-if {[worst_slack min] < 0} {
+if {[worst_slack min] < $hold_margin * 1e-12} {
     repair_timing -hold -hold_margin $hold_margin
 }
 

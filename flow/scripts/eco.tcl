@@ -50,12 +50,17 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------- repair
-set hold_margin 10
+# The round routes every net again after its repair (below), which moved
+# the worst setup path at SS from the repair's view to +1.0 ps in run S7b
+# (start_pending to cfg_table[187]); the revisions route every net again
+# as well. The setup margin leaves room for both reroutes.
+set setup_margin 20
+set hold_margin  10
 
 global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -max_passes 2 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells may move. The taps were LOCKED before and

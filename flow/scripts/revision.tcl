@@ -42,11 +42,12 @@ proc net_terms {net} {
     return [lsort $terms]
 }
 
-# Placed standard cells, taps and fill excluded, as the 1% budget counts them
+# Placed standard cells, taps, fill and spare cells excluded, as the 1%
+# budget counts them (specification section 11; signoff/checks/eco_budget.tcl)
 proc budget_cell {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
-                  && [$inst isPlaced]}]
+                  && [$inst isPlaced] && ![string match spare_* [$inst getName]]}]
 }
 
 set cells_before {}
@@ -63,7 +64,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set nets_before [$net getName] [net_terms $net]
 }
-puts "REVISION $revision base: [dict size $cells_before] cells without fill, $base_cells placed standard cells without taps"
+puts "REVISION $revision base: [dict size $cells_before] cells without fill, $base_cells placed standard cells without taps and spares"
 
 # ---------------------------------------------------------------- edit
 # The edit changes the netlist and places each new cell near its loads; it
@@ -157,7 +158,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "REVISION $revision nets rerouted [dict size $touched]"
+puts "REVISION $revision nets changed [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file [file join $reports 7_eco_congestion.rpt]
 puts "REVISION $revision global route done after [expr {[clock seconds] - $start}] s"
@@ -170,9 +171,28 @@ if {[info exists ::env(REV_STOP)] && $::env(REV_STOP) eq "global_route"} {
 }
 
 # ---------------------------------------------------------------- detailed route
-# With no net changed the routed wires stand as they are
+# With no net changed the routed wires stand as they are. On the base with spare cells, the incremental detailed route of ECO 1
+# stopped with DRT-1231 twice in run S7b, each time on the scan-enable pin
+# of a flop that the revision leaves alone (voting[18], stage_window[496]),
+# as the base's ECO round had done three times in run S7. The first
+# detailed route and the base's ECO round, which route every net from its
+# guides, have not stopped so. With any net changed, every signal net
+# therefore loses its wires here too and is routed again from its guides.
+# Cells, their places, the clock tree's cells and the pins stay as they
+# are; sign-off's nets_rerouted then counts the whole design, and the line
+# above counts the nets that the revision changed.
 source [file join $project_root flow scripts eco_route.tcl]
 if {[dict size $touched]} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "REVISION $revision wires of $unrouted further nets removed; every signal net is routed again"
     eco_detailed_route $block [file join $reports 8_eco_drc.rpt] "REVISION $revision"
 } else {
     puts "REVISION $revision detailed route attempts 0"
