@@ -1284,9 +1284,15 @@ rebuilt from it. The steps are the same for both changes.
    stitched into the chain of their domain that passes nearest, between two
    of its flops on the same leaf, so that the chain gains no hop between
    leaves.
-4. The nets whose pins changed or moved lose their wires, and the global and
-   detailed routers route them again incrementally, with the parasitics of
-   the base's extraction for every other net. Fill is placed again.
+4. The nets whose pins changed or moved lose their wires, and the global
+   router routes them again incrementally, with the parasitics of the base's
+   extraction for every other net. Then every signal net loses its wires and
+   the detailed router routes the whole design again from the global
+   route's guides, as the base's ECO round does (``flow/scripts/eco.tcl``),
+   since an incremental detailed route on the base with spare cells stopped
+   with DRT-1231 on pins that the revision had not touched. Cells, places, the
+   clock tree's cells and the pins stay those of the base, and only metal
+   and via layers change. Fill is placed again.
 5. The revision is judged by sign-off with the base's limits, a [frozen]
    table against the base's final database (ports, pins, pin order, outline,
    clock tree), an own comparison of the supply shapes, and an own check of
@@ -1294,8 +1300,10 @@ rebuilt from it. The steps are the same for both changes.
    placed standard cells without taps and fill.
 6. A revision whose change costs the base's timing gets a second session
    on its own routed database and extraction, with a repair as the edit
-   (slew, then setup with 10 ps of margin, then hold), every other cell
-   locked and only the changed nets routed again. The budget of step 5
+   (slew, then setup below 15 ps and hold below 5 ps, with those margins),
+   every other cell locked and the design routed again as in step 4. The
+   margins leave room for the slack that a route of every net moves. The
+   budget of step 5
    counts both sessions against the base. ECO 2 takes it, since its cones
    load the base's worst path (run S6, ``runs/revisions.rst``).
 
@@ -1462,9 +1470,9 @@ resized.
    passes nearest, between two flops on the same leaf, as in section 10.3.
    Full scan therefore still holds after a fix, and the chain gains one
    inversion, which the scan shift check reads from the netlist.
-3. The nets whose pins changed lose their wires and are routed again
-   incrementally, with every other net's wires kept (section 10.3, step 4).
-   Only metal and via layers change.
+3. The nets whose pins changed lose their wires and are routed again,
+   globally first and then with every signal net in the detailed route
+   (section 10.3, step 4). Only metal and via layers change.
 
 11.6 Count and budget
 ---------------------

@@ -216,13 +216,103 @@ slack of the final database can differ from that of the repair's
 extraction by what a second route gives. Run S7b continued S7's build
 from its detailed route with this change (``closure.rst``, section 12).
 
-9 Not run or not checked
+9 Run S7b and the revisions
+===========================
+
+In run S7b the round with the second fix routed in one attempt of seven
+passes (16,241, 2,790, 2,037, 73, 10, 10 and 0 markers) in 2,380 s, with
+0 router markers at the end (``closure.rst``, section 12). The worst setup
+path at SS of the final base was +1.0 ps (``u_axi_regs.start_pending`` to
+``u_config_copy.cfg_table[187]``), against +14.5 ps on the same path in run
+S6. ECO 1's session of S7b, which still routed incrementally, then stopped
+twice with DRT-1231 in the same session:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[2\].u_median_lane.u_engine_u.voting\[18\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_window_unit.stage_window\[496\]$_DFF_P_/SE does not have access point
+
+The first stop came 2 minutes into the first pass, the second in the
+third pass of the retry. Pin access had reported ``#stdCellPinNoAp = 0``
+before each of them. S7b was stopped by hand there.
+
+10 Third fix: revisions route every net too, and margins for it
+===============================================================
+
+Since 6849919:
+
+- ``revision.tcl`` takes the wires off every signal net once the edit has
+  changed any net, and routes the whole design again from the guides of
+  its incremental global route, in the revision's session. The cells, their
+  places and orientations, the clock tree's cells and the pins are those of
+  the base; [frozen] keeps no wires. The session prints the number of nets
+  that the edit changed ("nets changed") and the number of further nets
+  whose wires it removed.
+- The base's round repairs setup to a margin of 20 ps (0 before), since a
+  route of every net moves each path's slack from the repair's view, and
+  the revisions route every net again.
+- ECO 2's repair round (``eco/eco2_repair.tcl``) repairs setup below 15 ps
+  and hold below 5 ps, where before it repaired only below zero, for the
+  same reason.
+
+How far a route of every net moves the slack was read from run S7's
+files: the setup slack at SS of each endpoint within 60 ps, in S7's
+``8_route.odb`` with ``8_route.spef`` (before the round) and in S7b's
+``6_final.odb`` with its SS extraction (after the round's repair and the
+route of every net), by ``find_timing_paths`` in OpenROAD sessions of their
+own. Every endpoint within 60 ps lies in ``u_config_copy``. The five worst
+are given below.
+
+=======================================  ===========  ==========
+Endpoint (D pin) in ``u_config_copy``    Before, ps   After, ps
+=======================================  ===========  ==========
+``cfg_table[187]``                       4.4          1.0
+``cfg_table[68]``                        17.4         11.9
+``row[10]``                              46.2         15.6
+``row[11]``                              46.4         16.0
+``row[9]``                               46.4         16.2
+=======================================  ===========  ==========
+
+The rows ``row[9]`` to ``row[11]`` lost most of their slack to the
+round's hold buffers (ECO-round trial T2 below shows ``row[10]`` at
+22.7 ps on the old extraction after the repair), and the paths that the
+repair did not touch moved by 3 to 6 ps in the route.
+
+ECO-round trial T2 ran the round's repair with the 20 ps margin on copies
+of S7's ``8_route.odb`` and ``8_route.spef``, 2 threads, and stopped
+before the route (a copy of ``eco.tcl`` cut before ``check_placement``).
+The setup repair found 3 endpoints below the margin and changed the
+threshold voltage of 1 cell. The round then counted 206 cells added and 4
+resized (S7: 206 and 3), and the worst setup at SS on the old extraction
+was 22.7 ps at ``row[10]``. The repair took 112 s in all.
+
+ECO-round trial T3 ran ``revision.tcl`` at 6849919 with ECO 1's edit on
+S7b's base, 6 threads. The edit removed 36 cells and changed 94 nets; the
+session removed the wires of 62,522 further nets. The first pass of the
+detailed route ended at 16,111 markers (the base round's first pass in
+S7b: 16,241) with no DRT-1231, where S7b's incremental route had stopped
+2 minutes into that pass. The trial was stopped by hand 3 minutes into the
+second pass, to free the memory for the release run's first detailed
+route, so it shows neither the end of the route nor the revision's
+timing.
+
+11 Not run or not checked
 ========================
 
 - Trial T1 ran before the tap cells were kept LOCKED. That change was
   checked in a session on ``8_route.odb`` (62,216 PLACED, 9 FIRM and 3,031
   LOCKED before and after), not in a round.
-- The revision session's retry in the same session has not been met in a
-  run, and its report would hold the stopped attempt's markers.
+- The revision session's retry in the same session was met only in ECO 1
+  of S7b, with the incremental route. With every net routed again it has
+  not been met, and its report would hold the stopped attempt's markers.
+- The slack moved by a route of every net was read only from run S7's two
+  files above, not from a revision.
+- The round reads ``8_route.spef``, which ``extract.tcl`` writes before
+  ``finish.tcl`` renames the nets that share a name with a cell. Reading it
+  printed over 1,000 STA-1652 warnings in S7b's round (message limit
+  reached), for coupling nodes such as ``clkleaf_split_10:22``, which the
+  reader takes for a pin of the cell ``clkleaf_split_10``. Those coupling
+  capacitances are missing from the round's view of timing. Sign-off and
+  the final extraction read the renamed nets and print none. Not fixed.
 - The roughly 720 markers that only the checker reports were not explained.
 - The cause of DRT-1231 inside the router was not found.

@@ -30,19 +30,27 @@ just built, and the ECO 1 session of S5, which S6 repeated.
 4. Every cell that the edit neither added nor resized is set LOCKED around
    ``detailed_placement`` and PLACED again after it. The session then prints
    the cells added, removed, resized and moved, and the share of the budget.
-5. Wires are destroyed only on nets whose pins changed or that touch an
-   added, resized or moved cell. The incremental global route ends, and the
-   detailed router routes those nets (``flow/scripts/eco_route.tcl``; a stop
-   on DRT-1231 destroys the wires of the named pin's nets too and routes
-   again, and a missing DRC report is an error).
+5. Wires are destroyed on nets whose pins changed or that touch an added,
+   resized or moved cell, and the session prints their number ("nets
+   changed"). The incremental global route ends. In runs S3 to S6 the
+   detailed router then routed those nets. Since 6849919, once any net has
+   changed, every signal net loses its wires and is routed again from its
+   guides, as in the base's ECO round (``eco_round.rst``, section 10), since
+   ECO 1's incremental route met DRT-1231 twice on the base with spare
+   cells in run S7b. A stop on DRT-1231 destroys the wires of the named
+   pin's nets and routes again in the same session, and a missing DRC
+   report is an error (``flow/scripts/eco_route.tcl``).
 6. Fill is placed again, the supplies are connected, placement and antennas
    are checked, and the database, DEF, netlist, SPEF of each corner and SDC
    are written.
 
 Sign-off counts more rerouted nets than the session prints, since its
-[frozen] and routing items compare every net's wiring, and the detailed
-router also changes wires of neighbouring nets that the session did not
-destroy (``signoff help closing``, ECOs: "The router also moves neighbours").
+[frozen] and routing items compare every net's wiring. In runs S3 to S6 the
+detailed router also changed wires of neighbouring nets that the session
+had not destroyed (``signoff help closing``, ECOs: "The router also moves
+neighbours"). Since 6849919 the session routes every signal net again, so
+sign-off's count covers about the whole design, and the session's "nets
+changed" line is the count of nets that the edit itself changed.
 
 2 ECO 1
 =======
