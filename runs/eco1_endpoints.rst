@@ -145,8 +145,25 @@ routing or sign-off) was run with and without the sweep on S6's base
 database. Both gave 341 pins moved, 22 tie cells reused and 33 removed, as
 the S6 session did. Without the sweep the four buffers are left without
 loads, and with it they are removed, so ECO 1 removes 37 cells instead of
-33 on that database. The release 1.1 run gives the figures on the new
-base.
+33 on that database.
+
+On the base with spare cells of run S8 (``closure.rst``, section 13) the
+sweep removed three buffers (``place17089``, ``place17681`` and
+``place17683``) and 33 tie cells, 36 cells in all. Sign-off's [frozen]
+check then failed on placement, since ``signoff/snare_ofr_eco1.toml``
+allowed only the tie cells to be removed:
+
+.. code-block:: text
+
+   fail placement: 3 changes: g_lane[0].u_median_lane.u_engine_v.u_vote_sum.place17089 (removed),
+        g_lane[2].u_median_lane.u_engine_u.u_vote_sum.place17681 (removed),
+        g_lane[2].u_median_lane.u_engine_u.u_vote_sum.place17683 (removed)
+
+The configuration now lists ``*u_vote_sum/place*`` under ``except``, with
+the reason. ``signoff run --only frozen`` on S8's ECO 1 database with the
+changed file passed all 7 items (36 changes allowed). A pattern with
+``?`` in place of the ``/`` matched nothing and failed the ``listed``
+item, so the names are matched as the database holds them.
 
 5 Not checked
 =============
@@ -160,4 +177,7 @@ base.
   again.
 - The sweep was not placed, routed or signed off on S6's database, and
   the load that the four buffers added to their nets was not measured.
+- The sweep was routed and signed off on S8's base only, where sign-off
+  failed on [frozen] before the configuration listed the buffers. No whole
+  run with the changed configuration has been made.
 - ECO 2 was not examined.

@@ -17,14 +17,16 @@ gds   = "build/snare_ofr_eco1/6_final.gds"
 # pin shapes and order, outline, clock tree and placement. ECO 1 adds and
 # moves no cell. It removes the tie-low cells of each vote sum's centre bit 6
 # that bit 0 does not reuse (three in each of the eleven copies), and the
-# flow names a tie cell after the pin that it served (_0654__27458). The 1%
-# budget of cells added or moved is the own check eco_budget, which
+# flow names a tie cell after the pin that it served (_0654__27458). It
+# also removes the buffers of a centre bit whose loads all moved to the bit
+# below (eco/eco1.tcl), which the placer named placeNNNNN: three in run S8.
+# The 1% budget of cells added or moved is the own check eco_budget, which
 # make eco1-own-checks runs with the supply comparison.
 [frozen]
 start  = "build/snare_ofr/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*u_vote_sum/_0*__*", "u_window_unit.u_total/_0*__*"]
-reason = "tie-low cells of the vote sums' centre bit 6 that ECO 1 leaves without a load and removes"
+except = ["*u_vote_sum/_0*__*", "u_window_unit.u_total/_0*__*", "*u_vote_sum/place*"]
+reason = "tie-low cells of the vote sums' centre bit 6, and buffers of a centre bit, that ECO 1 leaves without a load and removes"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

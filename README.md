@@ -13,7 +13,7 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | 57 spare-cell groups (16 cells each: 2 scan flops, 14 LVT gates, and 4 RVT tie cells), one column of groups in every lane, inserted after global placement by a stage of its own and legalized with the rest; the floorplan check judges them whole, unused, dont_touch and within 20 um of every logic cell, for gates and flops apart | `flow/scripts/spares.tcl`, `spare_plan.tcl`, `spare_reach.tcl`, `global_place.tcl`, `place.tcl`; specification section 11; review findings P1 to P10 | `runs/spares.rst` |
 | Every clock pin held to 60 ps at TT, clock gates included: a gate more than 50 um from the driver of a shared leaf gets its own copy of that driver; the own clock-tree check judges registers, SRAMs and gates at TT | `flow/scripts/cts.tcl`, `reports.tcl`, `signoff/checks/clock_tree.tcl`; specification 7.6 | `runs/clock_gates.rst` |
 | The base's ECO round: its 743 markers of S6 were the stopped first attempt's, kept in the router's memory by the retry, and none was in the layout; each attempt now runs in a session of its own, and every net is routed again from its guides after the repair, since S7 stopped on DRT-1231 in each of three incremental attempts | `flow/scripts/eco.tcl`, `eco_route.tcl` | `runs/eco_round.rst` |
-| ECO 1's 22 fewer timed endpoints are 11 carry-bit-2 D pins held at 0 by the patch, counted twice; ECO 1 also removes the four buffers that its load move left without loads | `eco/eco1.tcl`, `flow/scripts/report_endpoints.tcl` | `runs/eco1_endpoints.rst` |
+| ECO 1's 22 fewer timed endpoints are 11 carry-bit-2 D pins held at 0 by the patch, counted twice; ECO 1 also removes the buffers that its load move left without loads (four on S6's base, three on S8's), which its [frozen] table now allows | `eco/eco1.tcl`, `flow/scripts/report_endpoints.tcl` | `runs/eco1_endpoints.rst` |
 | Routed picture with cell density, macros and their names, keep-out, channels, spare groups and pins by side; global-route congestion map; revision pictures with added, changed and removed cells; a congestion report of every final database, revisions included | `flow/scripts/layout_image.py`, `congestion_map.py`, `report_congestion.tcl` | this README, `runs/` pictures |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
