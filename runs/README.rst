@@ -60,6 +60,10 @@ C11    60f2992    CTS, GRT    +11.0 ps    0           +8.6 ps     +10.0 ps  0   
 T1     (g)        ECO on S6   --          --          --          --        --        0    --
 S7     60f2992    ECO round   --          --          +8.6 ps     +10.0 ps  0         --   --
 S7b    4c2e734    sign-off    +1.0 ps     0           --          +8.7 ps   --        0    --
+T2     (h)        ECO on S7   +22.7 ps    0           --          --        --        --   --
+T3     6849919    revision    --          --          --          --        --        --   --
+S8     6849919    sign-off    +17.6 ps    0           +8.6 ps     +7.1 ps   0         0    --
+S8e1   6849919    sign-off    +17.1 ps    0           --          +9.1 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -116,3 +120,18 @@ IR, since the spares had no supply pins connected, and passed the other 25
 checks and every own check (``closure.rst``, section 12).
 The base's excerpts of S7b are ``excerpts_S7b_snare_ofr.txt``.
 
+T2 and T3 are trials for the third fix of ``eco_round.rst`` (section 10).
+(h) T2 is the base's ECO round of 6849919 with its 20 ps setup margin on
+S7's routed database, cut before the detailed route; its slack is on the
+old extraction after the repair. T3 is ECO 1's session of 6849919 on
+S7b's base, stopped by hand in its second router pass, so it has no
+timing; it met no DRT-1231.
+
+S8 is ``make signoff`` from an empty ``build/`` at 6849919 for release 1.1
+(``closure.rst``, section 13); its GRT column is the global route after
+the tree. Its base passed sign-off and every own check. S8e1 is ECO 1's
+sign-off in that run, which failed [frozen] placement on three buffers that
+the edit removes by design and that its configuration did not yet list
+(fixed in ae707bf); every other check and every own check passed.
+The excerpts are ``excerpts_S8_snare_ofr.txt`` and
+``excerpts_S8_snare_ofr_eco1.txt``.

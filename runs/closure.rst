@@ -465,3 +465,112 @@ session. S7b was stopped there by hand at about 17:27, since its base had
 already failed sign-off and no result of it could stand for the release.
 No revision of S7b was signed off.
 
+
+13 Release 1.1 run S8
+=====================
+
+S8 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone
+of 6849919 with an empty ``build/``, started at 17:55:41. Against S7b it
+routes every net again in the revisions too, repairs setup in the base's
+ECO round to a 20 ps margin, and repairs ECO 2 below its margins
+(``eco_round.rst``, section 10). The base part is summarized below.
+
+=================================  ==========  ===============================
+Stage                              Ended       Result
+=================================  ==========  ===============================
+Synthesis to scan                  17:58:57    as S7
+Global placement, spares, repair   18:06:54    57 groups, 1,140 spare cells
+Clock trees                        18:11:03    worst clock-gate pin 30.5 ps
+                                               at TT, estimated
+Global route and repair            18:15:57    setup +8.6 ps, hold +10.0 ps,
+                                               as S7
+Detailed route                     18:45:49    0 router violations
+ECO round                          19:16:01    206 added, 4 resized, 418 nets
+                                               changed; 3 endpoints below
+                                               20 ps, 1 cell's threshold
+                                               voltage changed; every net
+                                               routed in one attempt of seven
+                                               passes (16,045 to 0 markers),
+                                               1,781 s, 0 router violations
+Finish, GDS, pictures              19:18:46    clock pins at TT 33.3
+                                               (registers), 43.1 (SRAMs),
+                                               35.3 ps (gates)
+=================================  ==========  ===============================
+
+The base, ``snare_ofr``, passed sign-off (SIGNOFF PASS, 27 checks passed)
+and every own check. Its figures are below, sign-off's unless the row names
+an own check.
+
+=========================================  ==================================
+Item                                       S8 base
+=========================================  ==================================
+Setup at SS / TT / FF (func)               +17.6 / +152.8 / +224.6 ps
+                                           (SS: ``out_ready`` to
+                                           ``g_lane[0].u_median_lane.free``)
+Hold at SS / TT / FF                       +23.3 / +14.9 / +7.1 ps
+Shift mode, setup at SS                    +591.3 ps
+Register clock-pin slew at TT              33.3 ps, 10,469 pins
+Port registers from the mean, SS           ``clk`` 37.2 ps (limit 45.5),
+                                           ``aclk`` 2.6 ps (limit 90.9)
+Clock tree (own check)                     ``clk`` 417.2 ps, ``aclk``
+                                           400.0 ps, offset 27.6 ps; pins at
+                                           TT 33.3 (registers), 43.1 (SRAMs),
+                                           35.3 ps (gates)
+Flat timing (own check)                    setup +13.9 ps, hold +7.1 ps
+Scan shift (own check)                     10,465 flops, 285 to 679 a chain
+Spare groups (own check)                   57 groups, reach 16.0 um (gates)
+                                           and 16.9 um (flops), 0 supply
+                                           pins open
+Placed cells, SLVT share                   63,524 with 1,140 spares, 16.1%
+Equivalence                                10,469 registers and 77 outputs
+Loop reserve for ECO 1 (loop report)       +122.6 ps
+Static IR drop, VDD / VSS                  1.26% (8.83 mV) / 1.23%
+Power at the workload                      56.44 mW
+DRC, LVS, routing                          pass, pass, 0 router violations
+=========================================  ==================================
+
+The path from ``start_pending`` to ``cfg_table[187]``, the worst at SS in
+S6 and S7b, has +70.1 ps at SS on S8's final extraction (crossing report,
+``flow/scripts/report_crossing.tcl``, run on S8's files after the base was
+written), since the round's repair changed one cell on it.
+
+ECO 1's session started at about 19:21 and wrote its database at 19:57:55,
+after 2,236 s.
+The edit removed 36 cells (33 tie cells and 3 buffers) and changed 94
+nets. The session removed the wires of 62,522 further nets and routed the
+design in one attempt of seven passes (16,137 to 0 markers), with 0 router
+violations. Sign-off failed one check, and passed 27:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+         fail placement: 3 changes: g_lane[0].u_median_lane.u_engine_v.u_vote_sum.place17089 (removed), ...
+
+The three buffers are those that ``eco/eco1.tcl`` sweeps since 92606fa
+(``eco1_endpoints.rst``, section 4); the revision's sign-off configuration
+listed only the tie cells as removable. It now lists the buffers too
+(ae707bf), and ``signoff run --only frozen`` on S8's ECO 1 database with
+that file passed. Every own check of ECO 1 passed. The other figures of
+ECO 1 are below.
+
+=========================================  ==================================
+Item                                       S8 ECO 1
+=========================================  ==================================
+Setup at SS / TT / FF (func)               +17.1 / +154.1 / +224.4 ps
+Hold at SS / TT / FF                       +22.5 / +14.8 / +9.1 ps
+Register clock-pin slew at TT              32.7 ps
+Port registers from the mean, SS           ``clk`` 36.6 ps
+Clock tree (own check)                     ``clk`` 417.2 ps, ``aclk``
+                                           399.5 ps, offset 27.4 ps; pins at
+                                           TT 32.7, 43.1, 35.5 ps
+Flat timing (own check)                    setup +12.4 ps, hold +7.8 ps
+Budget (own check)                         0 added, 0 moved of 62,384;
+                                           36 removed; 0 spares used
+Cells removed, nets rerouted (sign-off)    36, 29,246
+Loop reserve on its own extraction         +108.8 ps
+Power, IR                                  56.44 mW, 1.26%
+=========================================  ==================================
+
+Since a revision's sign-off failed, S8 does not give release 1.1: the
+configuration changed after the run, and a release is made only from one
+whole clean run at one commit.

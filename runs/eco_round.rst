@@ -297,7 +297,7 @@ route, so it shows neither the end of the route nor the revision's
 timing.
 
 11 Not run or not checked
-========================
+=========================
 
 - Trial T1 ran before the tap cells were kept LOCKED. That change was
   checked in a session on ``8_route.odb`` (62,216 PLACED, 9 FIRM and 3,031
