@@ -2,11 +2,11 @@
 
 Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros. From release 1.1 on, the base carries 57 groups of spare cells for metal-only fixes.
 
-![Routed base of run S7b: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
+![Routed base of run S8: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
 
 ## Release 1.1 (not yet declared)
 
-Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause. Its changes are all in main; what it still lacks is one clean `make signoff` that passes all three revisions, then `make release`.
+Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause. Its changes are all in main; what it still lacks is one clean `make signoff` that passes all three revisions, then `make release`. The last attempt, run S8, signed off the base and failed ECO 1 on a sign-off configuration entry, which is now fixed (see *Status*).
 
 | Change since 1.0 | Files | Record |
 |---|---|---|
@@ -15,21 +15,25 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | The base's ECO round: its 743 markers of S6 were the stopped first attempt's, kept in the router's memory by the retry, and none was in the layout; each attempt now runs in a session of its own, and every net is routed again from its guides after the repair, since S7 stopped on DRT-1231 in each of three incremental attempts | `flow/scripts/eco.tcl`, `eco_route.tcl` | `runs/eco_round.rst` |
 | ECO 1's 22 fewer timed endpoints are 11 carry-bit-2 D pins held at 0 by the patch, counted twice; ECO 1 also removes the buffers that its load move left without loads (four on S6's base, three on S8's), which its [frozen] table now allows | `eco/eco1.tcl`, `flow/scripts/report_endpoints.tcl` | `runs/eco1_endpoints.rst` |
 | Routed picture with cell density, macros and their names, keep-out, channels, spare groups and pins by side; global-route congestion map; revision pictures with added, changed and removed cells; a congestion report of every final database, revisions included | `flow/scripts/layout_image.py`, `congestion_map.py`, `report_congestion.tcl` | this README, `runs/` pictures |
+| The revisions route every signal net again from its guides once the edit changed any net, as the base's round does, since ECO 1's incremental route met DRT-1231 twice on the spare base in S7b; the base's round repairs setup to a 20 ps margin and ECO 2's repair round works below its margins, to cover what a route of every net moves | `flow/scripts/revision.tcl`, `eco.tcl`, `eco/eco2_repair.tcl`; specification 10.3 | `runs/eco_round.rst`, section 10 |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
-**Status.** S7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 after 2 hours (three incremental attempts, each on another untouched flop), and built no revision. The round was then changed to route every net again (4c2e734), and S7b continued S7's build from its detailed route with that change. S7b's base routed with 0 router violations in one attempt and passed every own check and 25 sign-off checks, but sign-off failed grid and IR: the spare stage had marked its gates and tie cells dont_touch before connecting their supply pins, so 1,026 spares had no VDD or VSS. The spare stage was fixed at 7a26f57, and the floorplan check now judges those pins. S7b is not a clean run and its base fails sign-off, so no figure of S7b stands for release 1.1. S7b was stopped in ECO 1's session, after two stops on DRT-1231 there, before any revision was signed off (`runs/closure.rst`, section 12).
+**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2's result is in *What is open*. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
 
-| S7b base (4c2e734) | Limit | Figure |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: grid and IR (spare supply pins), 25 checks passed |
-| Own checks | PASS | PASS (before the `spare_supply` check existed) |
-| Setup at SS / TT / FF (func) | >= 0 | +1.0 / +153.1 / +223.9 ps |
-| Hold at SS / TT / FF | >= 0 | +23.3 / +15.2 / +8.7 ps |
-| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.5, 43.1, 35.4 ps |
-| Port registers from the mean arrival, `clk` at SS | <= 45.5 ps | 36.3 ps |
-| Router markers at the end of the ECO round | 0 | 0, in 7 passes and 2,380 s (S6: 743 after 65 passes, 4,088 s) |
-| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) |
-| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% |
+| Figure (S8, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF FAIL: `frozen` (3 swept buffers not listed), 27 passed |
+| Own checks | PASS | PASS | PASS |
+| Setup at SS / TT / FF (func) | >= 0 | +17.6 / +152.8 / +224.6 ps | +17.1 / +154.1 / +224.4 ps |
+| Hold at SS / TT / FF | >= 0 | +23.3 / +14.9 / +7.1 ps | +22.5 / +14.8 / +9.1 ps |
+| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.3, 43.1, 35.3 ps | 32.7, 43.1, 35.5 ps |
+| Port registers from the mean, `clk` at SS | <= 45.5 ps | 37.2 ps | 36.6 ps |
+| Router markers at the end of the ECO round / revision route | 0 | 0, 7 passes, 1,781 s (S6: 743 after 65 passes, 4,088 s) | 0, 7 passes |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) | unchanged, 0 used |
+| Cells added or moved against 62,384 without spares (own check) | <= 1% | -- | 0; 36 removed |
+| Nets changed by the edit / rerouted (sign-off `nets_rerouted`) | (reported) | -- | 94 / 29,246 |
+| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% | 63,488 |
+| Static IR drop VDD; power at the workload, TT | <= 2%; (reported) | 1.26%; 56.44 mW | 1.26%; 56.44 mW |
 
 ## Release 1.0
 
@@ -97,15 +101,16 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **Release 1.1 has no clean run.** S7, `make signoff` from an empty `build/` at 60f2992, stopped in the base's ECO round on DRT-1231 (three incremental attempts, each on another untouched flop). The round now routes every net again from its guides (4c2e734). S7b continued S7's build with that change, so it is not a clean run (`runs/closure.rst`, section 12). One whole `make signoff` at the current commit, then `make release`, is what release 1.1 still needs (about 4 hours at 12 threads).
-- **DRT-1231**: its cause inside the router is not known. The base's round avoids it by routing every net, and costs a full detailed route (about 40 minutes at 12 threads). A revision session still routes incrementally, and after DRT-1231 it retries in the same session, whose router report then holds the stopped attempt's markers. No revision met DRT-1231 in runs S3 to S6, but ECO 1 of S7b met it twice in its session, on `g_lane[2].u_median_lane.u_engine_u.voting[18]` and then on `u_window_unit.stage_window[496]`, and a third stop ends the session. The revision sessions therefore need the same treatment as the base's round (every net routed again, or each attempt in a session of its own that finishes the revision), which was not made.
-- **Setup margin**: S7b's base has +1.0 ps at SS on the same worst path as S6 (+14.5 ps), `start_pending` to `cfg_table[187]`, which ECO 2's cones load. Which of the changes (spares, gate copy, full route after the repair) took the margin was not measured, and ECO 2 may need more from its repair session than in S6.
-- **Spare supply pins**: the spare stage's fix (7a26f57) was checked on the spare stage's own database, where every spare pin is on VDD or VSS, and sign-off's grid and IR checks passed on a copy of S7b's base whose spares were connected by script (`runs/spares.rst`); no layout has been built with the fixed stage.
+- **Release 1.1 has no clean run.** S8 (6849919) signed off the base and failed ECO 1 on `frozen`, a configuration entry fixed in ae707bf (`runs/closure.rst`, section 13). One whole `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at the current commit, then `make release`, is what release 1.1 still needs: S8 took 1 h 21 min to the base's final database and about 40 min for each revision route, so about 4.5 hours with the sign-off runs, and `runs/signoff.csv` then takes that run's rows (it still holds release 1.0's).
+- **DRT-1231**: its cause inside the router is not known. The base's round and, since 6849919, each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's round and ECO 1, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S8, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
+- **Setup margin**: S7b's base had +1.0 ps at SS (`start_pending` to `cfg_table[187]`). A route of every net moved the paths that its repair did not touch by 3 to 6 ps at SS (`runs/eco_round.rst`, section 10). With the round's 20 ps setup margin, S8's base has +17.6 ps at SS, its worst path now `out_ready` to `g_lane[0].u_median_lane.free`, and `cfg_table[187]` has +70.1 ps.
+- **Spare supply pins**: S8 is the first layout built with the fixed spare stage (7a26f57): its floorplan check found 0 spare supply pins open, and sign-off's grid and IR passed on its base.
 - **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
 - **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach. The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
 - **Clock leaves**: leaves that carry one of the tree builder's dummy load cells are not split (707 of 957 in S6), so some lane leaves keep 17 to 21 sinks against the 16 of section 7.6. Their clock pins met 60 ps at TT in S6.
-- **Nets rerouted**: the revision stage counts the nets whose wires it destroyed (97 for ECO 1 and 797 for ECO 2 in S6), and sign-off's `frozen` check counts every net whose routing changed (365 and 1,414 in S6), since the router also moved neighbours.
-- **Integration notes** (`doc/integration.rst`) give the figures of release 1.0 (S6). They are to be renewed from release 1.1's run.
+- **Nets rerouted**: in S6 the revision stage counted the nets whose wires it destroyed (97 for ECO 1 and 797 for ECO 2), and sign-off's `frozen` check counted every net whose routing changed (365 and 1,414), since the router also moved neighbours. Since 6849919 the stage prints the nets that the edit changed ("nets changed": 94 for ECO 1 and 797 for ECO 2 in S8) and routes every net again, and sign-off counted 29,246 for ECO 1 in S8.
+- **ECO round timing view**: the round reads `8_route.spef`, written before `finish.tcl` renames the nets that share a name with a cell, and OpenSTA drops the coupling capacitances to the 62 clock-leaf nets so named (over 1,000 STA-1652 warnings). Sign-off and the final extraction are not affected. Not fixed (`runs/eco_round.rst`, section 11).
+- **Integration notes** (`doc/integration.rst`) give the figures of release 1.0 (S6). They are to be renewed from release 1.1's run; S8's base figures are in `runs/closure.rst`, section 13.
 - **DRC coverage**: each sign-off run checks the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
 - **Estimates**: the SRAMs have typical-only views, so macro-path slack, power, supply current and IR drop rest on them (`doc/integration.rst`, section 10).
 
@@ -149,4 +154,4 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | `make pictures` | routed pictures and congestion reports of the base and each revision, and the base's congestion map |
 | `make own-checks`, `make own-checks-bad`, `make eco-checks-bad` | the base's own checks alone, and each own check on a damaged input, where it must fail |
 
-A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count, and S7 ran at 12. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
+A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count, and S7 and S8 ran at 12. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
