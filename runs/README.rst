@@ -64,6 +64,7 @@ T2     (h)        ECO on S7   +22.7 ps    0           --          --        --  
 T3     6849919    revision    --          --          --          --        --        --   --
 S8     6849919    sign-off    +17.6 ps    0           +8.6 ps     +7.1 ps   0         0    --
 S8e1   6849919    sign-off    +17.1 ps    0           --          +9.1 ps   --        0    --
+S8e2   6849919    sign-off    +16.7 ps    0           --          +6.5 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -133,5 +134,6 @@ the tree. Its base passed sign-off and every own check. S8e1 is ECO 1's
 sign-off in that run, which failed [frozen] placement on three buffers that
 the edit removes by design and that its configuration did not yet list
 (fixed in ae707bf); every other check and every own check passed.
-The excerpts are ``excerpts_S8_snare_ofr.txt`` and
-``excerpts_S8_snare_ofr_eco1.txt``.
+S8e2 is ECO 2's sign-off in that run, after its repair round, which passed
+with every own check. The excerpts are ``excerpts_S8_snare_ofr.txt``,
+``excerpts_S8_snare_ofr_eco1.txt`` and ``excerpts_S8_snare_ofr_eco2.txt``.

@@ -571,6 +571,41 @@ Loop reserve on its own extraction         +108.8 ps
 Power, IR                                  56.44 mW, 1.26%
 =========================================  ==================================
 
-Since a revision's sign-off failed, S8 does not give release 1.1: the
-configuration changed after the run, and a release is made only from one
-whole clean run at one commit.
+ECO 2's first session wrote its database after 2,283 s. The edit changed
+797 nets; the session removed the wires of 62,212 further nets and routed
+the design with 0 router violations. Its worst slacks were +19.4 ps setup
+at SS and +7.1 ps hold at FF, above the repair round's margins, so the
+round changed no timing; its slew repair (3% margin) found one net and
+inserted 2 buffers, and the session routed every net again (63,008 nets
+unrouted first) with 0 router violations, in 2,006 s. ``snare_ofr_eco2``
+then passed sign-off (SIGNOFF PASS, 28 checks passed) and every own check.
+
+=========================================  ==================================
+Item                                       S8 ECO 2
+=========================================  ==================================
+Setup at SS / TT / FF (func)               +16.7 / +156.9 / +227.9 ps
+Hold at SS / TT / FF                       +21.3 / +15.3 / +6.5 ps
+Register clock-pin slew at TT              33.9 ps, 10,503 registers
+Port registers from the mean, SS           ``clk`` 35.0 ps, ``aclk`` 2.6 ps
+Clock tree (own check)                     ``clk`` 416.9 ps, ``aclk``
+                                           400.7 ps, offset 28.5 ps; pins at
+                                           TT 33.9, 43.1, 35.9 ps
+Flat timing (own check)                    setup +11.3 ps, hold +5.6 ps
+Scan shift (own check)                     10,499 flops, 287 to 711 a chain
+Budget (own check)                         564 added (0.904% of 62,384),
+                                           0 moved, 205 removed; 0 spares
+                                           used
+Cells added, removed; nets rerouted        564, 205; 30,399
+(sign-off)
+Loop reserve on its own extraction         +119.2 ps
+Placed cells; power; IR                    63,883; 56.45 mW; 1.26%
+=========================================  ==================================
+
+``make signoff`` ended at 21:34:19 with exit 2 after 13,117 s of wall
+time, since ECO 1 failed. Since a revision's sign-off failed, S8 does not
+give release 1.1: the configuration changed after the run, and a release
+is made only from one whole clean run at one commit. ``make release`` was
+not run. ``signoff run --release`` of the base alone, run on S8's files
+in S8's checkout, passed (28 checks passed), as a probe of the release bars
+against the rows that S8's ``--record`` wrote there; those rows are not
+committed.

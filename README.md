@@ -18,22 +18,29 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | The revisions route every signal net again from its guides once the edit changed any net, as the base's round does, since ECO 1's incremental route met DRT-1231 twice on the spare base in S7b; the base's round repairs setup to a 20 ps margin and ECO 2's repair round works below its margins, to cover what a route of every net moves | `flow/scripts/revision.tcl`, `eco.tcl`, `eco/eco2_repair.tcl`; specification 10.3 | `runs/eco_round.rst`, section 10 |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
-**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2's result is in *What is open*. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
+**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2, `snare_ofr_eco2`, gave SIGNOFF PASS (28 passed) with every own check passing, after its repair round. `make signoff` took 13,117 s of wall time and ended with exit 2, so `make release` was not run. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
 
-| Figure (S8, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF FAIL: `frozen` (3 swept buffers not listed), 27 passed |
-| Own checks | PASS | PASS | PASS |
-| Setup at SS / TT / FF (func) | >= 0 | +17.6 / +152.8 / +224.6 ps | +17.1 / +154.1 / +224.4 ps |
-| Hold at SS / TT / FF | >= 0 | +23.3 / +14.9 / +7.1 ps | +22.5 / +14.8 / +9.1 ps |
-| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.3, 43.1, 35.3 ps | 32.7, 43.1, 35.5 ps |
-| Port registers from the mean, `clk` at SS | <= 45.5 ps | 37.2 ps | 36.6 ps |
-| Router markers at the end of the ECO round / revision route | 0 | 0, 7 passes, 1,781 s (S6: 743 after 65 passes, 4,088 s) | 0, 7 passes |
-| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) | unchanged, 0 used |
-| Cells added or moved against 62,384 without spares (own check) | <= 1% | -- | 0; 36 removed |
-| Nets changed by the edit / rerouted (sign-off `nets_rerouted`) | (reported) | -- | 94 / 29,246 |
-| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% | 63,488 |
-| Static IR drop VDD; power at the workload, TT | <= 2%; (reported) | 1.26%; 56.44 mW | 1.26%; 56.44 mW |
+| Figure (S8, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF FAIL: `frozen` (3 swept buffers not listed), 27 passed | SIGNOFF PASS, 28 passed |
+| Own checks | PASS | PASS | PASS | PASS |
+| Setup at SS / TT / FF (func) | >= 0 | +17.6 / +152.8 / +224.6 ps | +17.1 / +154.1 / +224.4 ps | +16.7 / +156.9 / +227.9 ps |
+| Hold at SS / TT / FF | >= 0 | +23.3 / +14.9 / +7.1 ps | +22.5 / +14.8 / +9.1 ps | +21.3 / +15.3 / +6.5 ps |
+| Shift mode, setup at SS | >= 0 | +591.3 ps | +592.5 ps | +592.0 ps |
+| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.3, 43.1, 35.3 ps | 32.7, 43.1, 35.5 ps | 33.9, 43.1, 35.9 ps |
+| Port registers from the mean, `clk` at SS | <= 45.5 ps | 37.2 ps | 36.6 ps | 35.0 ps |
+| Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 417.2, `aclk` 400.0 ps | 417.2, 399.5 ps | 416.9, 400.7 ps |
+| Flat timing, every corner and mode (own check) | >= 0 | setup +13.9, hold +7.1 ps | +12.4, +7.8 ps | +11.3, +5.6 ps |
+| Decision-loop reserve for ECO 1, SS | >= 45 ps | +122.6 ps | +108.8 ps | +119.2 ps |
+| Router markers at the end of the ECO round / revision routes | 0 | 0, 7 passes, 1,781 s (S6: 743 after 65 passes, 4,088 s) | 0 | 0 in both sessions |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) | unchanged, 0 used | unchanged, 0 used |
+| Cells added or moved against 62,384 without spares (own check) | <= 1% (623) | -- | 0; 36 removed | 564 (0.904%), 0 moved; 205 removed |
+| Nets changed by the edit / rerouted (sign-off `nets_rerouted`) | (reported) | -- | 94 / 29,246 | 797 and 3 / 30,399 |
+| Scan shift (own check) | all shift | 10,465 flops, 285 to 679 a chain | the same | 10,499 flops, 287 to 711 a chain |
+| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% | 63,488 | 63,883, 16.2% |
+| Static IR drop VDD; power at the workload, TT | <= 2%; (reported) | 1.26%; 56.44 mW | 1.26%; 56.44 mW | 1.26%; 56.45 mW |
+
+S8's pictures: the routed base above (`runs/snare_ofr_routed.png`; it is byte for byte that of S7b, since the placement and the cells are the same), the global-route congestion map of the base (`runs/snare_ofr_congestion.png`), and each revision with its added, changed and removed cells marked against the base (`runs/snare_ofr_eco1_routed.png`, `runs/snare_ofr_eco2_routed.png`). Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S8_*.txt`.
 
 ## Release 1.0
 
@@ -101,7 +108,7 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **Release 1.1 has no clean run.** S8 (6849919) signed off the base and failed ECO 1 on `frozen`, a configuration entry fixed in ae707bf (`runs/closure.rst`, section 13). One whole `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at the current commit, then `make release`, is what release 1.1 still needs: S8 took 1 h 21 min to the base's final database and about 40 min for each revision route, so about 4.5 hours with the sign-off runs, and `runs/signoff.csv` then takes that run's rows (it still holds release 1.0's).
+- **Release 1.1 has no clean run.** S8 (6849919) signed off the base and failed ECO 1 on `frozen`, a configuration entry fixed in ae707bf (`runs/closure.rst`, section 13). One whole `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at the current commit, then `make release`, is what release 1.1 still needs: S8's `make signoff` took 13,117 s (3 h 39 min), and `make release` takes about half an hour more, and `runs/signoff.csv` then takes that run's rows (it still holds release 1.0's).
 - **DRT-1231**: its cause inside the router is not known. The base's round and, since 6849919, each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's round and ECO 1, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S8, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
 - **Setup margin**: S7b's base had +1.0 ps at SS (`start_pending` to `cfg_table[187]`). A route of every net moved the paths that its repair did not touch by 3 to 6 ps at SS (`runs/eco_round.rst`, section 10). With the round's 20 ps setup margin, S8's base has +17.6 ps at SS, its worst path now `out_ready` to `g_lane[0].u_median_lane.free`, and `cfg_table[187]` has +70.1 ps.
 - **Spare supply pins**: S8 is the first layout built with the fixed spare stage (7a26f57): its floorplan check found 0 spare supply pins open, and sign-off's grid and IR passed on its base.
