@@ -16,14 +16,16 @@ the block's sign-off to hold. Ports and registers are specified in
 
 Limits are the specification's. Every measured figure names the run that
 produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures come
-from run S6, one ``make signoff`` from a clean checkout that built the base
-and both ECO revisions and signed off the base and ECO 1, and for ECO 2 from
-its sign-off after a repair session on S6's ECO 2 database (run S6e2)
-(``runs/closure.rst`` for the base, ``runs/revisions.rst`` for the
-revisions). They describe release 1.0. Release 1.1 adds spare-cell groups
-to the base (specification, section 11), which change neither the pins nor
-the views' interface, and moves every wire of the base, so its timing,
-power and IR figures will be renewed from release 1.1's clean run.
+from run S8, one ``make signoff`` at 6849919 from a clean checkout that built
+the base with its spare-cell groups (*Snare-OFR specification*, section 11)
+and both ECO revisions from its database (``runs/closure.rst``, section 13).
+S8 signed off the base and ECO 2. Its ECO 1 passed every check but
+[frozen], whose configuration did not yet list three buffers that the edit
+removes by design; the configuration was corrected after the run. Release
+1.1 is declared only from a whole clean run, so these notes give S8's
+figures for release 1.1 until such a run replaces them. Release 1.0's
+figures (run S6) are in the README of its commit, 11b3439. The spares
+change neither the pins nor the views' interface.
 
 
 1 Instances
@@ -37,9 +39,10 @@ from its east edge. The main figures of the block are given below.
 ==========================  =================================================
 Item                        Value
 ==========================  =================================================
-Die                         238.572 x 159.030 um, 37,940 um2 (S6)
-Standard cells              62,365 placed in the base, taps, fill and
-                            macros excluded (S6)
+Die                         238.572 x 159.030 um, 37,940 um2 (S8)
+Standard cells              62,384 placed in the base, taps, fill,
+                            macros and spares excluded; 63,524 with
+                            the 1,140 spare cells (S8)
 Macros                      Nine SRAMs (four ``fakeram_256x128``, four
                             ``fakeram7_256x34``, one ``fakeram7_256x32``)
 Routing layers              M1 to M7
@@ -104,51 +107,52 @@ The constraints assume no phase error between the two clock ports, so any
 error that the top leaves is taken from the slack of the paths between the
 domains. ``make crossing-report`` reports that slack in mode ``func`` on the
 final extraction, one corner a session, and gives the figures below for the
-base of run S6. They were read after S6 on its final databases, with the
+base of run S8. They were read after S8 on its final databases, with the
 script that ``make crossing-report`` runs (``flow/scripts/report_crossing.tcl``).
 
 ====================================  ==========  ==========
 Paths and check                       SS          FF
 ====================================  ==========  ==========
-``clk`` to ``aclk``, setup            +411.9 ps   +634.0 ps
-``clk`` to ``aclk``, hold             +42.7 ps    +11.3 ps
-``aclk`` to ``clk``, setup            +14.5 ps    +383.4 ps
-``aclk`` to ``clk``, hold             +104.2 ps   +42.1 ps
+``clk`` to ``aclk``, setup            +411.3 ps   +633.8 ps
+``clk`` to ``aclk``, hold             +42.8 ps    +12.6 ps
+``aclk`` to ``clk``, setup            +70.1 ps    +395.0 ps
+``aclk`` to ``clk``, hold             +106.2 ps   +43.5 ps
 ====================================  ==========  ==========
 
 An ``aclk`` edge that reaches the block's port late, against ``clk``,
 shortens the ``aclk`` to ``clk`` setup and the ``clk`` to ``aclk`` hold, so
-the block absorbs 14.5 ps of late ``aclk`` at SS and 11.3 ps at FF. An early
+the block absorbs 42.8 ps of late ``aclk`` at SS and 12.6 ps at FF. An early
 ``aclk`` edge shortens the ``clk`` to ``aclk`` setup and the ``aclk`` to
-``clk`` hold, and the block absorbs 104.2 ps at SS and 42.1 ps at FF. These
+``clk`` hold, and the block absorbs 106.2 ps at SS and 43.5 ps at FF. These
 slacks are after the constraints' 27 ps of setup and 8 ps of hold
-uncertainty. On ECO 1's database the four FF figures are +634.0,
-+11.6, +383.6 and +42.0 ps, and on ECO 2's +632.8, +14.6, +391.4 and
-+43.5 ps. In every revision the SS figures leave more room than the FF
-ones (at least 14.5 ps late and 104.0 ps early). The top must
-therefore hold ``aclk`` at the block's port between 42.0 ps early and
-11.3 ps late against ``clk``, for any of the three revisions. The worst ``aclk``
-to ``clk`` setup path, ``u_axi_regs.start_pending`` to the configuration
-copy, is also the block's worst setup path at SS.
+uncertainty. On ECO 1's database the four FF figures are +633.0,
++13.4, +406.9 and +43.4 ps, and on ECO 2's +634.8, +11.8, +397.5 and
++45.2 ps. In every revision the SS figures leave more room than the FF
+ones (at least 41.4 ps late, ECO 2's ``clk`` to ``aclk`` hold, and
+105.9 ps early). The top must therefore hold ``aclk`` at the block's port
+between 43.4 ps early and 11.8 ps late against ``clk``, for any of the
+three revisions. The worst ``aclk`` to ``clk`` setup path at SS, which
+ends at ``u_config_copy.cfg_table[187]`` in every revision, is no longer
+the block's worst setup path, which runs from ``out_ready`` (section 9.2).
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, not from the clock port. The top must time its side
 against the block's clock latency, which is given below for mode ``func``
-(S6 base, the same in ``shift``).
+(S8 base, the same in ``shift``).
 
 =========================================  ========  ========  ========
 Item                                       SS        TT        FF
 =========================================  ========  ========  ========
-Mean arrival at the registers, ``clk``     342.4 ps  252.9 ps  203.1 ps
-Mean arrival at the registers, ``aclk``    371.1 ps  272.7 ps  215.5 ps
-Port registers from the mean, ``clk``      33.8 ps   25.1 ps   20.4 ps
-Port registers from the mean, ``aclk``     2.9 ps    2.7 ps    3.1 ps
+Mean arrival at the registers, ``clk``     343.8 ps  254.1 ps  204.1 ps
+Mean arrival at the registers, ``aclk``    371.5 ps  273.1 ps  215.8 ps
+Port registers from the mean, ``clk``      37.2 ps   27.8 ps   22.8 ps
+Port registers from the mean, ``aclk``     2.6 ps    2.3 ps    2.4 ps
 =========================================  ========  ========  ========
 
 The registers on port paths must lie within 45.5 ps of the mean on ``clk``
 and within 90.9 ps on ``aclk``, 5% of each period. At SS the latest sink is
-at 418.4 ps on ``clk`` and 399.9 ps on ``aclk``, against a limit of 455 ps,
-and the mean arrivals of the two trees are 28.5 ps apart against 30 ps (S6
+at 417.2 ps on ``clk`` and 400.0 ps on ``aclk``, against a limit of 455 ps,
+and the mean arrivals of the two trees are 27.6 ps apart against 30 ps (S8
 base, own checks).
 
 3.2 Test mode
@@ -173,7 +177,7 @@ on it. It is also the test enable of every clock gate.
 
 Scan is full, in 16 chains that never mix clock domains. Chains 0 to 14 are
 clocked by ``clk`` and chain 15 by ``aclk``. In the base the chains hold
-10,465 flops, 285 to 679 a chain (S6 scan shift check), with chains 0 to 14
+10,465 flops, 285 to 679 a chain (S8 scan shift check), with chains 0 to 14
 at 678 or 679 and chain 15 at 285. The chains of revision ``snare_ofr_eco2`` differ
 (section 9).
 
@@ -311,11 +315,11 @@ The figures are given below.
 =======================================  ============  ====
 Item                                     Value         Run
 =======================================  ============  ====
-Power of one instance                    56.4 mW       S6
-SRAMs                                    47.4 mW       S6
-Standard cells and clock trees           9.0 mW        S6
-Supply current of one instance at 0.7 V  About 81 mA   S6
-Power of both instances                  112.9 mW      S6
+Power of one instance                    56.4 mW       S8
+SRAMs                                    47.4 mW       S8
+Standard cells and clock trees           9.0 mW        S8
+Supply current of one instance at 0.7 V  About 81 mA   S8
+Power of both instances                  112.9 mW      S8
 =======================================  ============  ====
 
 7.2 Static IR drop
@@ -331,8 +335,8 @@ drop and the share that it leaves to the top's grid are given below.
 Rail   Block limit     Measured in block   Left to the top's    Run
                                            grid of a 2% total
 =====  ==============  ==================  ===================  ====
-VDD    2% (14 mV)      1.26% (8.84 mV)     0.74% (5.2 mV)       S6
-VSS    2% (14 mV)      1.23% (8.60 mV)     0.77% (5.4 mV)       S6
+VDD    2% (14 mV)      1.26% (8.83 mV)     0.74% (5.2 mV)       S8
+VSS    2% (14 mV)      1.23% (8.59 mV)     0.77% (5.4 mV)       S8
 =====  ==============  ==================  ===================  ====
 
 The supply pins are the block's M7 straps, 22 for each net, 0.544 um wide at
@@ -349,7 +353,7 @@ both rails at forward SRAM 3 (``u_window_unit.g_forward_array[3]``), at about
 ==========
 
 The top's process and thermal monitor takes the north-east corner of the
-block. The keep-out in the layout of run S6 is given below.
+block. The keep-out in the layout of run S8 is given below.
 
 ====================  ===================================================
 Item                  Value
@@ -392,13 +396,13 @@ Center weight in the median    Single         Doubled             Single
 Scan flops                     10,465         10,465              10,499
 Chain 1 length                 679            679                 711
 Chain 15 length                285            285                 287
-Placed cells (S6)              62,365         62,332              62,724
+Placed cells (S8)              63,524         63,488              63,883
 =============================  =============  ==================  ===================
 
 ECO 1 doubles the center tap's weight in every engine's vote sum and in the
 total of the weights, so it changes the refined vectors but no port, register
 or timing rule. It adds no cell and moves none, and removes only the 33
-tie-low cells that the change leaves without a load.
+tie-low cells and the 3 buffers (S8) that the change leaves without a load.
 
 ECO 2 adds two read-only registers in the core domain, OCC_COUNT (0x040) and
 OCC_LAST (0x044), whose rules are in *Snare-OFR interface*, section 5.7. It
@@ -409,7 +413,7 @@ and ``[15]`` on ``aclk``. In the base and ECO 1 these two ports are tied to
 carry the upper count bits. The new flops join existing clock leaves and scan
 chains, so the 32 ``clk`` flops lengthen chain 1 and the two ``aclk`` flops
 lengthen chain 15; the other chains keep their lengths. The lengths above are
-those of run S6, traced by the edit and shifted through the routed netlist by
+those of run S8, traced by the edit and shifted through the routed netlist by
 the scan shift check of each revision. The SoC's test program takes the
 chain lengths of the revision that it tests.
 
@@ -420,23 +424,30 @@ loads of section 5.
 9.2 Sign-off figures
 --------------------
 
-The main sign-off figures of each revision, from run S6 (ECO 2 from its
-sign-off run S6e2 after the repair session), are given below.
+The main sign-off figures of each revision, from run S8 (ECO 2 after its
+repair session in the same run), are given below.
 
 ===============================  ====================  ====================  ====================
 Figure                           ``snare_ofr``         ``snare_ofr_eco1``    ``snare_ofr_eco2``
 ===============================  ====================  ====================  ====================
-Setup slack, func, SS / TT / FF  +14.5 / +162.9 /      +14.7 / +165.5 /      +25.5 / +166.3 /
-                                 +235.0 ps             +235.3 ps             +238.5 ps
-Setup slack, shift, SS           +591.9 ps             +592.0 ps             +591.8 ps
-Hold slack, SS / TT / FF, both   +22.0 / +13.9 /       +21.5 / +16.1 /       +21.0 / +13.6 /
-modes                            +6.0 ps               +5.9 ps               +5.4 ps
-Register clock-pin slew at TT    31.0 ps               31.0 ps               31.9 ps
+Setup slack, func, SS / TT / FF  +17.6 / +152.8 /      +17.1 / +154.1 /      +16.7 / +156.9 /
+                                 +224.6 ps             +224.4 ps             +227.9 ps
+Setup slack, shift, SS           +591.3 ps             +592.5 ps             +592.0 ps
+Hold slack, SS / TT / FF, both   +23.3 / +14.9 /       +22.5 / +14.8 /       +21.3 / +15.3 /
+modes                            +7.1 ps               +9.1 ps               +6.5 ps
+Register clock-pin slew at TT    33.3 ps               32.7 ps               33.9 ps
 Static IR drop, VDD / VSS        1.26% / 1.23%         1.26% / 1.23%         1.26% / 1.23%
 Power at the workload, TT        56.44 mW              56.44 mW              56.45 mW
 DRC and routing violations       0                     0                     0
-Decision loop at SS, tightest    +118.3 ps             +116.3 ps             +118.1 ps
+Decision loop at SS, tightest    +122.6 ps             +108.8 ps             +119.2 ps
+Sign-off verdict (S8)            SIGNOFF PASS          FAIL on [frozen]      SIGNOFF PASS
+                                                       only (configuration,
+                                                       since corrected)
 ===============================  ====================  ====================  ====================
+
+In every revision the worst setup path at SS starts at the input
+``out_ready`` and ends at ``g_lane[0].u_median_lane.free``, inside its
+port budget (section 5).
 
 The records of the revisions are in ``runs/revisions.rst``.
 
@@ -452,20 +463,20 @@ below.
 ==============================  =============================================
 Figure (run)                    Dependence on the SRAM views
 ==============================  =============================================
-Slack of macro paths (S6)       Setup and hold of every path that starts or
+Slack of macro paths (S8)       Setup and hold of every path that starts or
                                 ends at a macro take its delays and pin
                                 loads from the typical view, with a 10% derate
-Power, 56.4 mW (S6)             47.4 mW of it is SRAM power from the
+Power, 56.4 mW (S8)             47.4 mW of it is SRAM power from the
                                 typical view
-Supply current, 81 mA (S6)      Follows from that power
-Static IR drop (S6)             1.26% and 1.23%, taken at that power and
+Supply current, 81 mA (S8)      Follows from that power
+Static IR drop (S8)             1.26% and 1.23%, taken at that power and
                                 worst at an SRAM
-Top's IR share (S6)             0.74% and 0.77%, which follow from the
+Top's IR share (S8)             0.74% and 0.77%, which follow from the
                                 block's drop
 ==============================  =============================================
 
-The worst paths that S6 reports in each mode and corner start and end at
+The worst paths that S8 reports in each mode and corner start and end at
 registers and ports, not at a macro, in all three revisions
-(``runs/excerpts_S6_snare_ofr.txt``, ``runs/excerpts_S6_snare_ofr_eco1.txt``
-and ``runs/excerpts_S6_snare_ofr_eco2.txt``). The other
+(``runs/excerpts_S8_snare_ofr.txt``, ``runs/excerpts_S8_snare_ofr_eco1.txt``
+and ``runs/excerpts_S8_snare_ofr_eco2.txt``). The other
 figures of these notes do not depend on the SRAM views.

@@ -117,7 +117,7 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 - **Clock leaves**: leaves that carry one of the tree builder's dummy load cells are not split (707 of 957 in S6), so some lane leaves keep 17 to 21 sinks against the 16 of section 7.6. Their clock pins met 60 ps at TT in S6.
 - **Nets rerouted**: in S6 the revision stage counted the nets whose wires it destroyed (97 for ECO 1 and 797 for ECO 2), and sign-off's `frozen` check counted every net whose routing changed (365 and 1,414), since the router also moved neighbours. Since 6849919 the stage prints the nets that the edit changed ("nets changed": 94 for ECO 1 and 797 for ECO 2 in S8) and routes every net again, and sign-off counted 29,246 for ECO 1 in S8.
 - **ECO round timing view**: the round reads `8_route.spef`, written before `finish.tcl` renames the nets that share a name with a cell, and OpenSTA drops the coupling capacitances to the 62 clock-leaf nets so named (over 1,000 STA-1652 warnings). Sign-off and the final extraction are not affected. Not fixed (`runs/eco_round.rst`, section 11).
-- **Integration notes** (`doc/integration.rst`) give the figures of release 1.0 (S6). They are to be renewed from release 1.1's run; S8's base figures are in `runs/closure.rst`, section 13.
+- **Integration notes** (`doc/integration.rst`) now give S8's figures, which the release run is to confirm; the crossing figures were read on S8's final databases after the run, with the script of `make crossing-report`.
 - **DRC coverage**: each sign-off run checks the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
 - **Estimates**: the SRAMs have typical-only views, so macro-path slack, power, supply current and IR drop rest on them (`doc/integration.rst`, section 10).
 
