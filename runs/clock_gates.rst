@@ -71,19 +71,24 @@ The worst clock-pin slew of each kind is given below. The tree figures are
 estimates from placement at TT, and the final ones come from the own
 clock-tree check on the final extraction at TT.
 
-==========================  =========  =========  ===========  ============
-Pin kind                    S6, tree   S7, tree   S6, final    S7b, final
-==========================  =========  =========  ===========  ============
-Register                    30.5 ps    30.5 ps    31.0 ps      33.5 ps
-SRAM                        42.3 ps    42.3 ps    43.1 ps      43.1 ps
-Clock gate                  55.6 ps    30.5 ps    84.8 ps      35.4 ps
-==========================  =========  =========  ===========  ============
+==========================  =========  =========  ===========  ============  ============
+Pin kind                    S6, tree   S7, tree   S6, final    S7b, final    S8, final
+==========================  =========  =========  ===========  ============  ============
+Register                    30.5 ps    30.5 ps    31.0 ps      33.5 ps       33.3 ps
+SRAM                        42.3 ps    42.3 ps    43.1 ps      43.1 ps       43.1 ps
+Clock gate                  55.6 ps    30.5 ps    84.8 ps      35.4 ps       35.3 ps
+==========================  =========  =========  ===========  ============  ============
+
+In run S8 the own check on each revision's final extraction at TT gave
+32.7, 43.1 and 35.5 ps (ECO 1) and 33.9, 43.1 and 35.9 ps (ECO 2) for the
+three kinds, all under 60 ps.
 
 4 Not run
 =========
 
 - C10 and C11 were not routed. The routed figures are those of run S7b,
-  which continued S7 from its detailed route (``closure.rst``, section 12).
+  which continued S7 from its detailed route (``closure.rst``, section 12),
+  and of run S8 (section 13 there).
 - Register leaves that carry one of the tree builder's dummy load cells
   are not split either. In S6, 707 of 957 register and gate leaves had one,
   and lane leaves of 17 to 21 sinks stayed, against the 16-sink rule of

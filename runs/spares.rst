@@ -95,7 +95,14 @@ database, with the spares' supply pins connected by a script that lifts
 and restores dont_touch, was given to sign-off's grid, power and IR checks:
 grid passed 7 of 7 items, power 4 of 4 (56.44 mW), and IR 2 of 2 (1.262%
 on VDD and 1.228% on VSS, both at forward SRAM 3). The script's copy is
-not a flow result, and no layout has been built with the fixed stage.
+not a flow result.
+
+Run S8 (6849919, ``closure.rst``, section 13) is the first layout built
+with the fixed stage. Its floorplan check on the final base gave 0 spare
+supply pins off VDD and VSS, 57 whole groups and the same reach (16.0 and
+16.9 um), and sign-off's grid (7 of 7) and IR (1.262% on VDD, 1.228% on
+VSS) passed on the base. The revisions of S8 used no spare, and their own
+checks found every group whole and unused, and none removed.
 
 4 Not run
 =========
