@@ -15,7 +15,9 @@ own checks of ``make eco1-own-checks`` and ``make eco2-own-checks``. The
 procedure is that of *Snare-OFR specification*, section 10.3. This record
 gives the revision sessions of the release run S6 (``closure.rst``,
 section 11), which made both revisions from the base that the same run had
-just built, and the ECO 1 session of S5, which S6 repeated.
+just built, and the ECO 1 session of S5, which S6 repeated. The revisions
+of run S8, on the base with spare cells and with every net routed again,
+are recorded in ``closure.rst``, section 13.
 
 1 What the session does
 =======================
