@@ -605,7 +605,10 @@ Placed cells; power; IR                    63,883; 56.45 mW; 1.26%
 time, since ECO 1 failed. Since a revision's sign-off failed, S8 does not
 give release 1.1: the configuration changed after the run, and a release
 is made only from one whole clean run at one commit. ``make release`` was
-not run. ``signoff run --release`` of the base alone, run on S8's files
-in S8's checkout, passed (28 checks passed), as a probe of the release bars
-against the rows that S8's ``--record`` wrote there; those rows are not
-committed.
+not run. As probes of the release bars, ``signoff run --release`` was run
+after S8 on its files, in S8's checkout, against the rows that S8's
+``--record`` wrote there: the base passed (28 checks passed), ECO 2 passed
+(29), and ECO 1 passed (29, [frozen] included) with the corrected
+configuration copied into that checkout. These probes combine a run with a
+later configuration, so they are no release; the rows of S8 are not
+committed, and ``runs/signoff.csv`` keeps release 1.0's.

@@ -18,7 +18,7 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | The revisions route every signal net again from its guides once the edit changed any net, as the base's round does, since ECO 1's incremental route met DRT-1231 twice on the spare base in S7b; the base's round repairs setup to a 20 ps margin and ECO 2's repair round works below its margins, to cover what a route of every net moves | `flow/scripts/revision.tcl`, `eco.tcl`, `eco/eco2_repair.tcl`; specification 10.3 | `runs/eco_round.rst`, section 10 |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
-**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2, `snare_ofr_eco2`, gave SIGNOFF PASS (28 passed) with every own check passing, after its repair round. `make signoff` took 13,117 s of wall time and ended with exit 2, so `make release` was not run. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
+**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2, `snare_ofr_eco2`, gave SIGNOFF PASS (28 passed) with every own check passing, after its repair round. `make signoff` took 13,117 s of wall time and ended with exit 2, so `make release` was not run. As probes only, `signoff run --release` on S8's files afterwards passed for the base (28), ECO 2 (29) and ECO 1 with the corrected configuration (29); a release is never put together from a run and a later file, so these do not declare 1.1. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
 
 | Figure (S8, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
 |---|---|---|---|---|
