@@ -16,14 +16,10 @@ the block's sign-off to hold. Ports and registers are specified in
 
 Limits are the specification's. Every measured figure names the run that
 produced it. Runs are recorded in ``runs/`` (``runs/README.rst``). The figures come
-from run S8, one ``make signoff`` at 6849919 from a clean checkout that built
-the base with its spare-cell groups (*Snare-OFR specification*, section 11)
-and both ECO revisions from its database (``runs/closure.rst``, section 13).
-S8 signed off the base and ECO 2. Its ECO 1 passed every check but
-[frozen], whose configuration did not yet list three buffers that the edit
-removes by design; the configuration was corrected after the run. Release
-1.1 is declared only from a whole clean run, so these notes give S8's
-figures for release 1.1 until such a run replaces them. Release 1.0's
+from run S9, the run of release 1.1: one ``make signoff`` at 783a45c from a
+clean checkout that built the base with its spare-cell groups (*Snare-OFR
+specification*, section 11) and both ECO revisions from its database, and
+signed off all three (``runs/closure.rst``, section 14). Release 1.0's
 figures (run S6) are in the README of its commit, 11b3439. The spares
 change neither the pins nor the views' interface.
 
@@ -39,10 +35,10 @@ from its east edge. The main figures of the block are given below.
 ==========================  =================================================
 Item                        Value
 ==========================  =================================================
-Die                         238.572 x 159.030 um, 37,940 um2 (S8)
+Die                         238.572 x 159.030 um, 37,940 um2 (S9)
 Standard cells              62,384 placed in the base, taps, fill,
                             macros and spares excluded; 63,524 with
-                            the 1,140 spare cells (S8)
+                            the 1,140 spare cells (S9)
 Macros                      Nine SRAMs (four ``fakeram_256x128``, four
                             ``fakeram7_256x34``, one ``fakeram7_256x32``)
 Routing layers              M1 to M7
@@ -107,8 +103,9 @@ The constraints assume no phase error between the two clock ports, so any
 error that the top leaves is taken from the slack of the paths between the
 domains. ``make crossing-report`` reports that slack in mode ``func`` on the
 final extraction, one corner a session, and gives the figures below for the
-base of run S8. They were read after S8 on its final databases, with the
-script that ``make crossing-report`` runs (``flow/scripts/report_crossing.tcl``).
+base of run S9. They were read after S9 on its final databases, those of
+the revisions too, with the script that ``make crossing-report`` runs
+(``flow/scripts/report_crossing.tcl``).
 
 ====================================  ==========  ==========
 Paths and check                       SS          FF
@@ -138,7 +135,7 @@ the block's worst setup path, which runs from ``out_ready`` (section 9.2).
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, not from the clock port. The top must time its side
 against the block's clock latency, which is given below for mode ``func``
-(S8 base, the same in ``shift``).
+(S9 base, the same in ``shift``).
 
 =========================================  ========  ========  ========
 Item                                       SS        TT        FF
@@ -152,7 +149,7 @@ Port registers from the mean, ``aclk``     2.6 ps    2.3 ps    2.4 ps
 The registers on port paths must lie within 45.5 ps of the mean on ``clk``
 and within 90.9 ps on ``aclk``, 5% of each period. At SS the latest sink is
 at 417.2 ps on ``clk`` and 400.0 ps on ``aclk``, against a limit of 455 ps,
-and the mean arrivals of the two trees are 27.6 ps apart against 30 ps (S8
+and the mean arrivals of the two trees are 27.6 ps apart against 30 ps (S9
 base, own checks).
 
 3.2 Test mode
@@ -177,7 +174,7 @@ on it. It is also the test enable of every clock gate.
 
 Scan is full, in 16 chains that never mix clock domains. Chains 0 to 14 are
 clocked by ``clk`` and chain 15 by ``aclk``. In the base the chains hold
-10,465 flops, 285 to 679 a chain (S8 scan shift check), with chains 0 to 14
+10,465 flops, 285 to 679 a chain (S9 scan shift check), with chains 0 to 14
 at 678 or 679 and chain 15 at 285. The chains of revision ``snare_ofr_eco2`` differ
 (section 9).
 
@@ -315,11 +312,11 @@ The figures are given below.
 =======================================  ============  ====
 Item                                     Value         Run
 =======================================  ============  ====
-Power of one instance                    56.4 mW       S8
-SRAMs                                    47.4 mW       S8
-Standard cells and clock trees           9.0 mW        S8
-Supply current of one instance at 0.7 V  About 81 mA   S8
-Power of both instances                  112.9 mW      S8
+Power of one instance                    56.4 mW       S9
+SRAMs                                    47.4 mW       S9
+Standard cells and clock trees           9.0 mW        S9
+Supply current of one instance at 0.7 V  About 81 mA   S9
+Power of both instances                  112.9 mW      S9
 =======================================  ============  ====
 
 7.2 Static IR drop
@@ -335,8 +332,8 @@ drop and the share that it leaves to the top's grid are given below.
 Rail   Block limit     Measured in block   Left to the top's    Run
                                            grid of a 2% total
 =====  ==============  ==================  ===================  ====
-VDD    2% (14 mV)      1.26% (8.83 mV)     0.74% (5.2 mV)       S8
-VSS    2% (14 mV)      1.23% (8.59 mV)     0.77% (5.4 mV)       S8
+VDD    2% (14 mV)      1.26% (8.83 mV)     0.74% (5.2 mV)       S9
+VSS    2% (14 mV)      1.23% (8.59 mV)     0.77% (5.4 mV)       S9
 =====  ==============  ==================  ===================  ====
 
 The supply pins are the block's M7 straps, 22 for each net, 0.544 um wide at
@@ -353,7 +350,7 @@ both rails at forward SRAM 3 (``u_window_unit.g_forward_array[3]``), at about
 ==========
 
 The top's process and thermal monitor takes the north-east corner of the
-block. The keep-out in the layout of run S8 is given below.
+block. The keep-out in the layout of run S9 is given below.
 
 ====================  ===================================================
 Item                  Value
@@ -396,13 +393,13 @@ Center weight in the median    Single         Doubled             Single
 Scan flops                     10,465         10,465              10,499
 Chain 1 length                 679            679                 711
 Chain 15 length                285            285                 287
-Placed cells (S8)              63,524         63,488              63,883
+Placed cells (S9)              63,524         63,488              63,883
 =============================  =============  ==================  ===================
 
 ECO 1 doubles the center tap's weight in every engine's vote sum and in the
 total of the weights, so it changes the refined vectors but no port, register
 or timing rule. It adds no cell and moves none, and removes only the 33
-tie-low cells and the 3 buffers (S8) that the change leaves without a load.
+tie-low cells and the 3 buffers (S9) that the change leaves without a load.
 
 ECO 2 adds two read-only registers in the core domain, OCC_COUNT (0x040) and
 OCC_LAST (0x044), whose rules are in *Snare-OFR interface*, section 5.7. It
@@ -413,7 +410,7 @@ and ``[15]`` on ``aclk``. In the base and ECO 1 these two ports are tied to
 carry the upper count bits. The new flops join existing clock leaves and scan
 chains, so the 32 ``clk`` flops lengthen chain 1 and the two ``aclk`` flops
 lengthen chain 15; the other chains keep their lengths. The lengths above are
-those of run S8, traced by the edit and shifted through the routed netlist by
+those of run S9, traced by the edit and shifted through the routed netlist by
 the scan shift check of each revision. The SoC's test program takes the
 chain lengths of the revision that it tests.
 
@@ -424,8 +421,8 @@ loads of section 5.
 9.2 Sign-off figures
 --------------------
 
-The main sign-off figures of each revision, from run S8 (ECO 2 after its
-repair session in the same run), are given below.
+The main sign-off figures of each revision, from run S9 (ECO 2 after its
+repair round in the same run), are given below.
 
 ===============================  ====================  ====================  ====================
 Figure                           ``snare_ofr``         ``snare_ofr_eco1``    ``snare_ofr_eco2``
@@ -440,9 +437,7 @@ Static IR drop, VDD / VSS        1.26% / 1.23%         1.26% / 1.23%         1.2
 Power at the workload, TT        56.44 mW              56.44 mW              56.45 mW
 DRC and routing violations       0                     0                     0
 Decision loop at SS, tightest    +122.6 ps             +108.8 ps             +119.2 ps
-Sign-off verdict (S8)            SIGNOFF PASS          FAIL on [frozen]      SIGNOFF PASS
-                                                       only (configuration,
-                                                       since corrected)
+Sign-off verdict (S9)            SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
 ===============================  ====================  ====================  ====================
 
 In every revision the worst setup path at SS starts at the input
@@ -463,20 +458,20 @@ below.
 ==============================  =============================================
 Figure (run)                    Dependence on the SRAM views
 ==============================  =============================================
-Slack of macro paths (S8)       Setup and hold of every path that starts or
+Slack of macro paths (S9)       Setup and hold of every path that starts or
                                 ends at a macro take its delays and pin
                                 loads from the typical view, with a 10% derate
-Power, 56.4 mW (S8)             47.4 mW of it is SRAM power from the
+Power, 56.4 mW (S9)             47.4 mW of it is SRAM power from the
                                 typical view
-Supply current, 81 mA (S8)      Follows from that power
-Static IR drop (S8)             1.26% and 1.23%, taken at that power and
+Supply current, 81 mA (S9)      Follows from that power
+Static IR drop (S9)             1.26% and 1.23%, taken at that power and
                                 worst at an SRAM
-Top's IR share (S8)             0.74% and 0.77%, which follow from the
+Top's IR share (S9)             0.74% and 0.77%, which follow from the
                                 block's drop
 ==============================  =============================================
 
-The worst paths that S8 reports in each mode and corner start and end at
+The worst paths that S9 reports in each mode and corner start and end at
 registers and ports, not at a macro, in all three revisions
-(``runs/excerpts_S8_snare_ofr.txt``, ``runs/excerpts_S8_snare_ofr_eco1.txt``
-and ``runs/excerpts_S8_snare_ofr_eco2.txt``). The other
+(``runs/excerpts_S9_snare_ofr.txt``, ``runs/excerpts_S9_snare_ofr_eco1.txt``
+and ``runs/excerpts_S9_snare_ofr_eco2.txt``). The other
 figures of these notes do not depend on the SRAM views.

@@ -65,6 +65,9 @@ T3     6849919    revision    --          --          --          --        --  
 S8     6849919    sign-off    +17.6 ps    0           +8.6 ps     +7.1 ps   0         0    --
 S8e1   6849919    sign-off    +17.1 ps    0           --          +9.1 ps   --        0    --
 S8e2   6849919    sign-off    +16.7 ps    0           --          +6.5 ps   --        0    --
+S9     783a45c    sign-off    +17.6 ps    0           +8.6 ps     +7.1 ps   0         0    --
+S9e1   783a45c    sign-off    +17.1 ps    0           --          +9.1 ps   --        0    --
+S9e2   783a45c    sign-off    +16.7 ps    0           --          +6.5 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -137,3 +140,11 @@ the edit removes by design and that its configuration did not yet list
 S8e2 is ECO 2's sign-off in that run, after its repair round, which passed
 with every own check. The excerpts are ``excerpts_S8_snare_ofr.txt``,
 ``excerpts_S8_snare_ofr_eco1.txt`` and ``excerpts_S8_snare_ofr_eco2.txt``.
+
+S9 is ``make signoff`` from an empty ``build/`` at 783a45c, the run of
+release 1.1 (``closure.rst``, section 14); its GRT column is the global
+route after the tree. All three parts passed sign-off and every own check,
+and ``make release`` passed in the same checkout. Its databases are byte
+for byte S8's, so its figures are S8's, but for ECO 1's [frozen] check,
+which now passes. The excerpts are ``excerpts_S9_snare_ofr.txt``,
+``excerpts_S9_snare_ofr_eco1.txt`` and ``excerpts_S9_snare_ofr_eco2.txt``.

@@ -612,3 +612,96 @@ after S8 on its files, in S8's checkout, against the rows that S8's
 configuration copied into that checkout. These probes combine a run with a
 later configuration, so they are no release; the rows of S8 are not
 committed, and ``runs/signoff.csv`` keeps release 1.0's.
+
+
+14 Release 1.1 run S9
+=====================
+
+S9 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone
+of 783a45c with an empty ``build/``, started at 22:29:48. Its design and
+flow files are those of S8 (6849919) but for ECO 1's sign-off
+configuration (ae707bf); the commits between change records and documents
+only. Every database of S9 that was compared with S8's is byte for byte
+the same (``cmp``): the placement, the global route, the first detailed
+route, the ECO round's output, the base's ``6_final.odb`` and both
+revisions' ``6_final.odb``. So are the four pictures. At a fixed thread
+count the flow repeats exactly, as expected.
+
+=================================  ==========  ===============================
+Stage                              Ended       Result
+=================================  ==========  ===============================
+Synthesis to scan                  22:32:36    as S8
+Global placement, spares, repair   22:37:29    57 groups, 1,140 spare cells
+Clock trees                        22:41:21    worst clock-gate pin 30.5 ps
+                                               at TT, estimated
+Global route and repair            22:45:15    as S8
+Detailed route                     23:15:05    0 router violations
+ECO round                          23:47:40    206 added, 4 resized, 418 nets
+                                               changed; every net routed in
+                                               one attempt, 1,921 s, 0 router
+                                               violations
+Finish, GDS, pictures              23:49:48    clock pins at TT 33.3
+                                               (registers), 43.1 (SRAMs),
+                                               35.3 ps (gates)
+Base sign-off and own checks       00:11:16    SIGNOFF PASS, 27 passed; own
+                                               checks PASS
+ECO 1 session                      00:30:49    36 removed, 94 nets changed;
+                                               every net routed in one
+                                               attempt, 0 router violations,
+                                               2,333 s
+ECO 1 sign-off and own checks      00:56:38    SIGNOFF PASS, 28 passed; own
+                                               checks PASS
+ECO 2 session                      01:15:22    562 added, 205 removed, 797
+                                               nets changed; 0 router
+                                               violations, 2,433 s
+ECO 2 repair round                 01:50:49    no timing change (setup +19.4,
+                                               hold +7.1 ps, above the
+                                               margins); 2 slew buffers, 3
+                                               nets changed; every net routed
+                                               again, 0 router violations,
+                                               2,036 s
+ECO 2 sign-off and own checks      02:09:35    SIGNOFF PASS, 28 passed; own
+                                               checks PASS
+=================================  ==========  ===============================
+
+``make signoff`` ended with exit 0 at 02:09:35, after 13,187 s of wall time.
+Its figures are those of S8 (section 13) for every part, except ECO 1's
+[frozen] check, which now passes 7 of 7 items (placement: 0 changes;
+listed: 0 ``frozen.except`` names that match no change). The main figures
+are below, sign-off's unless the row names an own check.
+
+=========================================  ==================================
+Item                                       S9 base / ECO 1 / ECO 2
+=========================================  ==================================
+Sign-off                                   SIGNOFF PASS: 27 / 28 / 28 passed
+Own checks                                 PASS / PASS / PASS
+Setup at SS (func)                         +17.6 / +17.1 / +16.7 ps
+Hold at FF                                 +7.1 / +9.1 / +6.5 ps
+Clock pins at TT, registers / SRAMs /      33.3, 43.1, 35.3 / 32.7, 43.1,
+gates (own check)                          35.5 / 33.9, 43.1, 35.9 ps
+Flat timing (own check), setup / hold      +13.9, +7.1 / +12.4, +7.8 /
+                                           +11.3, +5.6 ps
+Loop reserve for ECO 1, SS                 +122.6 / +108.8 / +119.2 ps
+Budget against 62,384 (own check)          -- / 0 added, 36 removed /
+                                           564 added (0.904%), 205 removed
+Nets changed / rerouted (sign-off)         -- / 94, 29,246 / 797 and 3,
+                                           30,399
+Placed cells                               63,524 / 63,488 / 63,883
+Static IR drop VDD; power                  1.26%; 56.44 / 56.44 / 56.45 mW
+=========================================  ==================================
+
+The mutant check's figure changed against S8 with the same RTL and bench:
+the base's draw gave 100% in S8 and 96.7% in S9, and ECO 2's 96.7% in S8
+and 100% in S9. In each case it is the same mutant (``config_copy``, the
+``~stripe_start`` term of the take condition), which sign-off proved
+equivalent in one run and reported as survived in the other; it is the
+first of the two survivors that ``doc/design_review.rst`` explains. The
+bar (85%) passes either way, and the figure is not among those that
+``--record`` keeps.
+
+``make release THREADS=12`` followed in the same checkout, with the rows
+that S9's ``--record`` had written to ``runs/signoff.csv`` (committed with
+this record). It ran ``signoff run --release`` for the three revisions
+side by side, 5 jobs each, from 02:09:52 to 02:39:07 (1,755 s), and each
+gave SIGNOFF PASS: the base with 28 checks passed, ECO 1 and ECO 2 with 29
+each, the record check included. S9 is the run of release 1.1.

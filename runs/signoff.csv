@@ -1,43 +1,43 @@
 name,figure,value
 snare_ofr,bench_cycles_per_vector,6.4
-snare_ofr,cell_area_um2,9251.4
+snare_ofr,cell_area_um2,9388.83
 snare_ofr,core_area_um2,37086
 snare_ofr,die_area_um2,37940.1
 snare_ofr,excepted_endpoints,16
 snare_ofr,exceptions,6
-snare_ofr,hold_slack_ns,0.006019
+snare_ofr,hold_slack_ns,0.007063
 snare_ofr,max_delays_ns,0.6
 snare_ofr,period_ns,0.909
-snare_ofr,power_mw,56.4382
-snare_ofr,setup_slack_ns,0.01446
+snare_ofr,power_mw,56.4403
+snare_ofr,setup_slack_ns,0.017554
 snare_ofr,synth_cells,50814
 snare_ofr,timed_endpoints,43588
-snare_ofr,wire_length_um,502659
+snare_ofr,wire_length_um,503172
 snare_ofr_eco1,bench_cycles_per_vector,6.4
-snare_ofr_eco1,cell_area_um2,9249.96
+snare_ofr_eco1,cell_area_um2,9387.17
 snare_ofr_eco1,core_area_um2,37086
 snare_ofr_eco1,die_area_um2,37940.1
 snare_ofr_eco1,excepted_endpoints,16
 snare_ofr_eco1,exceptions,6
-snare_ofr_eco1,hold_slack_ns,0.005938
+snare_ofr_eco1,hold_slack_ns,0.009055
 snare_ofr_eco1,max_delays_ns,0.6
 snare_ofr_eco1,period_ns,0.909
-snare_ofr_eco1,power_mw,56.4403
-snare_ofr_eco1,setup_slack_ns,0.014718
+snare_ofr_eco1,power_mw,56.4418
+snare_ofr_eco1,setup_slack_ns,0.017081
 snare_ofr_eco1,synth_cells,50814
 snare_ofr_eco1,timed_endpoints,43566
-snare_ofr_eco1,wire_length_um,503437
+snare_ofr_eco1,wire_length_um,503915
 snare_ofr_eco2,bench_cycles_per_vector,6.4
-snare_ofr_eco2,cell_area_um2,9292.74
+snare_ofr_eco2,cell_area_um2,9430.17
 snare_ofr_eco2,core_area_um2,37086
 snare_ofr_eco2,die_area_um2,37940.1
 snare_ofr_eco2,excepted_endpoints,16
 snare_ofr_eco2,exceptions,6
-snare_ofr_eco2,hold_slack_ns,0.005369
+snare_ofr_eco2,hold_slack_ns,0.006547
 snare_ofr_eco2,max_delays_ns,0.6
 snare_ofr_eco2,period_ns,0.909
-snare_ofr_eco2,power_mw,56.4509
-snare_ofr_eco2,setup_slack_ns,0.025487
+snare_ofr_eco2,power_mw,56.4534
+snare_ofr_eco2,setup_slack_ns,0.016679
 snare_ofr_eco2,synth_cells,50977
 snare_ofr_eco2,timed_endpoints,43728
-snare_ofr_eco2,wire_length_um,506094
+snare_ofr_eco2,wire_length_um,506650

@@ -2,11 +2,13 @@
 
 Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros. From release 1.1 on, the base carries 57 groups of spare cells for metal-only fixes.
 
-![Routed base of run S8: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
+![Routed base of run S9: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
 
-## Release 1.1 (not yet declared)
+## Release 1.1
 
-Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause. Its changes are all in main; what it still lacks is one clean `make signoff` that passes all three revisions, then `make release`. The last attempt, run S8, signed off the base and failed ECO 1 on a sign-off configuration entry, which is now fixed (see *Status*).
+Release 1.1 is declared from run S9. Its design and flow files are those of 783a45c, at which S9 was made; the release commit adds S9's `runs/signoff.csv`, records and documents. All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each. Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause; the RTL is still that of 6fc63ce.
+
+**The run.** S9 is one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean clone of 783a45c, started at 22:29:48. It built the base with its spares (ECO round: 0 router markers in one attempt, 1,921 s), both revisions from the base's database (ECO 2 with its repair round), and ran sign-off and the own checks of all three. It ended with exit 0 after 13,187 s of wall time (3 h 40 min) at 12 threads; detailed routing needs about 26 GB of memory. `--record` renewed `runs/signoff.csv` (committed). `make release THREADS=12` then ran `signoff run --release` for the three revisions side by side in the same checkout, with 5 jobs each, in 1,755 s: SIGNOFF PASS for the base (28 checks passed), ECO 1 (29) and ECO 2 (29), the record check included. Every database of S9 is byte for byte that of run S8 at 6849919, whose ECO 1 had failed only [frozen] on a configuration entry since corrected (`runs/closure.rst`, sections 13 and 14). To rebuild release 1.1, run `make signoff THREADS=12` and then `make release THREADS=12` from an empty `build/` at its commit; at 12 threads the databases repeat S9's, and at another thread count the layout differs and its figures are checked against `runs/signoff.csv` by `--release`.
 
 | Change since 1.0 | Files | Record |
 |---|---|---|
@@ -18,29 +20,37 @@ Release 1.1 adds spare-cell groups to the base and treats four open points of re
 | The revisions route every signal net again from its guides once the edit changed any net, as the base's round does, since ECO 1's incremental route met DRT-1231 twice on the spare base in S7b; the base's round repairs setup to a 20 ps margin and ECO 2's repair round works below its margins, to cover what a route of every net moves | `flow/scripts/revision.tcl`, `eco.tcl`, `eco/eco2_repair.tcl`; specification 10.3 | `runs/eco_round.rst`, section 10 |
 | The ECO budget counts against the base's placed standard cells without spares, and counts a used, moved or removed spare | `signoff/checks/eco_budget.tcl`; specification 11.6 | `tests/checks/eco_checks_bad.sh` |
 
-**Status.** Run S8, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean clone of 6849919, started at 17:55:41. Its base, `snare_ofr`, gave SIGNOFF PASS (27 checks passed) with every own check passing, and its ECO round ended at 0 router markers in one attempt of seven passes (1,781 s). ECO 1, `snare_ofr_eco1`, passed every own check and 27 sign-off checks but failed `frozen`: `eco/eco1.tcl` removes three buffers that its load move leaves without loads, and `signoff/snare_ofr_eco1.toml` listed only the tie cells as removable. The file now lists the buffers (ae707bf), and `signoff run --only frozen` on S8's ECO 1 database then passes. ECO 2, `snare_ofr_eco2`, gave SIGNOFF PASS (28 passed) with every own check passing, after its repair round. `make signoff` took 13,117 s of wall time and ended with exit 2, so `make release` was not run. As probes only, `signoff run --release` on S8's files afterwards passed for the base (28), ECO 2 (29) and ECO 1 with the corrected configuration (29); a release is never put together from a run and a later file, so these do not declare 1.1. Since a configuration changed after the run, S8 is not a release run, and release 1.1 is not declared: a whole clean run at the fixed commit is needed (`runs/closure.rst`, section 13). Earlier attempts S7 and S7b are in section 12 of that record.
-
-| Figure (S8, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
+| Figure (S9, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF FAIL: `frozen` (3 swept buffers not listed), 27 passed | SIGNOFF PASS, 28 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
 | Own checks | PASS | PASS | PASS | PASS |
-| Setup at SS / TT / FF (func) | >= 0 | +17.6 / +152.8 / +224.6 ps | +17.1 / +154.1 / +224.4 ps | +16.7 / +156.9 / +227.9 ps |
-| Hold at SS / TT / FF | >= 0 | +23.3 / +14.9 / +7.1 ps | +22.5 / +14.8 / +9.1 ps | +21.3 / +15.3 / +6.5 ps |
-| Shift mode, setup at SS | >= 0 | +591.3 ps | +592.5 ps | +592.0 ps |
+| `signoff run --release` (`make release`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Setup at SS / TT / FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +17.6 / +152.8 / +224.6 ps | +17.1 / +154.1 / +224.4 ps | +16.7 / +156.9 / +227.9 ps |
+| Hold at SS / TT / FF, 8 ps uncertainty, both modes | >= 0 | +23.3 / +14.9 / +7.1 ps | +22.5 / +14.8 / +9.1 ps | +21.3 / +15.3 / +6.5 ps |
+| Shift mode (10 ns), setup at SS | >= 0 | +591.3 ps | +592.5 ps | +592.0 ps |
 | Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.3, 43.1, 35.3 ps | 32.7, 43.1, 35.5 ps | 33.9, 43.1, 35.9 ps |
-| Port registers from the mean, `clk` at SS | <= 45.5 ps | 37.2 ps | 36.6 ps | 35.0 ps |
+| Port registers from the mean, SS | <= 45.5 ps (`clk`), 90.9 ps (`aclk`) | `clk` 37.2, `aclk` 2.6 ps | 36.6 ps, 2.6 ps | 35.0 ps, 2.6 ps |
 | Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 417.2, `aclk` 400.0 ps | 417.2, 399.5 ps | 416.9, 400.7 ps |
+| Mean arrivals of `clk` and `aclk`, SS (own check) | <= 30 ps apart | 27.6 ps | 27.4 ps | 28.5 ps |
 | Flat timing, every corner and mode (own check) | >= 0 | setup +13.9, hold +7.1 ps | +12.4, +7.8 ps | +11.3, +5.6 ps |
-| Decision-loop reserve for ECO 1, SS | >= 45 ps | +122.6 ps | +108.8 ps | +119.2 ps |
-| Router markers at the end of the ECO round / revision routes | 0 | 0, 7 passes, 1,781 s (S6: 743 after 65 passes, 4,088 s) | 0 | 0 in both sessions |
-| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells; 16.0 um (gates), 16.9 um (flops) | unchanged, 0 used | unchanged, 0 used |
-| Cells added or moved against 62,384 without spares (own check) | <= 1% (623) | -- | 0; 36 removed | 564 (0.904%), 0 moved; 205 removed |
-| Nets changed by the edit / rerouted (sign-off `nets_rerouted`) | (reported) | -- | 94 / 29,246 | 797 and 3 / 30,399 |
-| Scan shift (own check) | all shift | 10,465 flops, 285 to 679 a chain | the same | 10,499 flops, 287 to 711 a chain |
-| Placed cells, SLVT share | <= 35% | 63,524 (1,140 spares), 16.1% | 63,488 | 63,883, 16.2% |
-| Static IR drop VDD; power at the workload, TT | <= 2%; (reported) | 1.26%; 56.44 mW | 1.26%; 56.44 mW | 1.26%; 56.45 mW |
+| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +122.6 ps | +108.8 ps, on the revision's own extraction | +119.2 ps |
+| Router markers at the end of the ECO round / revision routes | 0 | 0, one attempt of 7 passes, 1,921 s (release 1.0's S6: 743 after 65 passes) | 0 | 0 in both sessions |
+| Static IR drop per rail | <= 2% | 1.26% (8.83 mV) VDD, 1.23% VSS | 1.26%, 1.23% | 1.26%, 1.23% |
+| DRC, LVS, routing, antennas | clean | DRC deck pass, LVS pass, 0 routing violations, opens or shorts; ASAP7 has no antenna rules | the same | the same |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells, 138.8 um2; 16.0 um (gates), 16.9 um (flops); 0 supply pins open | unchanged, 0 used | unchanged, 0 used |
+| Cells added or moved against the base's 62,384 without spares (own check `eco_budget`) | <= 1% (623) | -- | 0 added or moved; 36 removed (33 tie cells, 3 buffers) | 564 added (0.904%), 0 moved; 205 removed |
+| Nets changed by the edit (revision stage) / rerouted (sign-off `nets_rerouted`) | (reported) | -- | 94 / 29,246 | 797, and 3 in the repair round / 30,399 |
+| [frozen] ports, pins, pin order, outline, clock tree (and placement for ECO 1) | unchanged | -- | unchanged, 7 of 7 items | unchanged, 6 of 6 items |
+| Scan shift through 16 chains (own check) | all shift | 10,465 flops, 285 to 679 a chain | the same | 10,499 flops, 287 to 711 a chain |
+| Equivalence of the final netlist to the revision's synthesized netlist | proved | 10,469 registers, 77 outputs, 779 macro inputs | the same counts | 10,503 registers, 77 outputs, 779 macro inputs |
+| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | 6.40 | 6.40 |
+| Bench, coverage, mutants (sign-off bars) | pass | pass: lines 100%, branches 98.1%, mutants 96.7% and 95.0% | pass, on the ECO 1 RTL | pass, on the ECO 2 RTL: lines 100%, branches 97.7%, mutants 100% and 95.0% |
+| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | the same | the same |
+| Placed cells; SLVT share (own check) | <= 35% | 63,524 with 1,140 spares; 16.1% | 63,488 | 63,883; 16.2% |
+| Utilization of the core less keep-out, with macros (floorplan check) | (reported) | 49.34% with spares, 48.93% without | -- | -- |
+| Power at the workload, TT | (reported) | 56.44 mW | 56.44 mW | 56.45 mW |
 
-S8's pictures: the routed base above (`runs/snare_ofr_routed.png`; it is byte for byte that of S7b, since the placement and the cells are the same), the global-route congestion map of the base (`runs/snare_ofr_congestion.png`), and each revision with its added, changed and removed cells marked against the base (`runs/snare_ofr_eco1_routed.png`, `runs/snare_ofr_eco2_routed.png`). Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S8_*.txt`.
+S9's pictures: the routed base above (`runs/snare_ofr_routed.png`), the global-route congestion map of the base (`runs/snare_ofr_congestion.png`), and each revision with its added, changed and removed cells marked against the base (`runs/snare_ofr_eco1_routed.png`, `runs/snare_ofr_eco2_routed.png`); each is byte for byte the picture that S9 wrote. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
 
 ## Release 1.0
 
@@ -102,22 +112,19 @@ The figures of the base and ECO 1 are from run S6 at 0d0e5be, and those of ECO 2
 | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` | parasitics of each corner |
 | `NAME_func.sdc`, `NAME_shift.sdc` | constraints of each mode |
 
-All three sets were built after run S6 from its final databases, ECO 2's after its repair session (`make view-files` for the base, `make eco1-views`, `make eco2-views`, 3 threads, 243 s, 212 s and 213 s): twelve files each. Each LEF opens the keep-out at 168.264, 115.830 to 238.572, 159.030 um on M1 to M5 and the implant layers. In the base's models the clock-to-output of `out_valid` starts at 593 ps at SS, 426 ps at TT and 332 ps at FF, so each model carries its own corner's delays.
+All three sets were built after run S9 in its checkout, from its final databases, once `make release` had passed (`make views THREADS=3`, 539 s for the three): twelve files each. Each LEF opens the keep-out at 168.264, 115.830 to 238.572, 159.030 um on M1 to M5 and the implant layers. In the base's models the clock-to-output of `out_valid` starts at 589 ps at SS, 423 ps at TT and 329 ps at FF, so each model carries its own corner's delays. Release 1.0's views were built the same way after its run S6.
 
 How the block is placed in the SoC (instances, pins by side, clocks, resets, port budgets, drivers and loads, IR share, power, keep-out, differences between revisions and estimates) is in `doc/integration.rst`.
 
 ## What is open
 
-- **Release 1.1 has no clean run.** S8 (6849919) signed off the base and failed ECO 1 on `frozen`, a configuration entry fixed in ae707bf (`runs/closure.rst`, section 13). One whole `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` at the current commit, then `make release`, is what release 1.1 still needs: S8's `make signoff` took 13,117 s (3 h 39 min), and `make release` takes about half an hour more, and `runs/signoff.csv` then takes that run's rows (it still holds release 1.0's).
-- **DRT-1231**: its cause inside the router is not known. The base's round and, since 6849919, each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's round and ECO 1, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S8, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
-- **Setup margin**: S7b's base had +1.0 ps at SS (`start_pending` to `cfg_table[187]`). A route of every net moved the paths that its repair did not touch by 3 to 6 ps at SS (`runs/eco_round.rst`, section 10). With the round's 20 ps setup margin, S8's base has +17.6 ps at SS, its worst path now `out_ready` to `g_lane[0].u_median_lane.free`, and `cfg_table[187]` has +70.1 ps.
-- **Spare supply pins**: S8 is the first layout built with the fixed spare stage (7a26f57): its floorplan check found 0 spare supply pins open, and sign-off's grid and IR passed on its base.
+- **DRT-1231**: its cause inside the router is not known. The base's round and each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's and S9's rounds and revisions, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S9, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
 - **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
-- **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach. The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
-- **Clock leaves**: leaves that carry one of the tree builder's dummy load cells are not split (707 of 957 in S6), so some lane leaves keep 17 to 21 sinks against the 16 of section 7.6. Their clock pins met 60 ps at TT in S6.
-- **Nets rerouted**: in S6 the revision stage counted the nets whose wires it destroyed (97 for ECO 1 and 797 for ECO 2), and sign-off's `frozen` check counted every net whose routing changed (365 and 1,414), since the router also moved neighbours. Since 6849919 the stage prints the nets that the edit changed ("nets changed": 94 for ECO 1 and 797 for ECO 2 in S8) and routes every net again, and sign-off counted 29,246 for ECO 1 in S8.
+- **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach (113 cells in the channels, up to 88 um from a spare). The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
+- **Clock leaves**: leaves that carry one of the tree builder's dummy load cells are not split (707 of 957 in S6), so some lane leaves keep 17 to 21 sinks against the 16 of section 7.6. Their clock pins meet 60 ps at TT (S9).
+- **Nets rerouted**: the revision stage prints the nets that the edit changed ("nets changed": 94 for ECO 1, 797 and 3 for ECO 2 in S9) and routes every net again; sign-off's `frozen` check counts every net whose routing changed (29,246 and 30,399 in S9). In release 1.0 (S6) the stage counted 97 and 797 and sign-off 365 and 1,414, since only the changed nets were routed again there.
 - **ECO round timing view**: the round reads `8_route.spef`, written before `finish.tcl` renames the nets that share a name with a cell, and OpenSTA drops the coupling capacitances to the 62 clock-leaf nets so named (over 1,000 STA-1652 warnings). Sign-off and the final extraction are not affected. Not fixed (`runs/eco_round.rst`, section 11).
-- **Integration notes** (`doc/integration.rst`) now give S8's figures, which the release run is to confirm; the crossing figures were read on S8's final databases after the run, with the script of `make crossing-report`.
+- **Mutant figure**: with the same RTL and bench, sign-off's mutant figure moved between runs: 100% for the base in S8 and 96.7% in S9, 96.7% for ECO 2 in S8 and 100% in S9. The difference is one mutant (`config_copy`, the `~stripe_start` term of the take condition), proved equivalent in one run and reported as survived in the other; `doc/design_review.rst` explains why no test can see it. The bar (85%) passes either way. Why the proof ends differently was not looked into.
 - **DRC coverage**: each sign-off run checks the deck on 77 of the die's 384 windows, drawn by the default seed, and no run with other seeds has been made.
 - **Estimates**: the SRAMs have typical-only views, so macro-path slack, power, supply current and IR drop rest on them (`doc/integration.rst`, section 10).
 
@@ -161,4 +168,4 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | `make pictures` | routed pictures and congestion reports of the base and each revision, and the base's congestion map |
 | `make own-checks`, `make own-checks-bad`, `make eco-checks-bad` | the base's own checks alone, and each own check on a damaged input, where it must fail |
 
-A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count, and S7 and S8 ran at 12. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
+A stage reruns only when its inputs' content changes. `THREADS` sets the thread count (default 4); results repeat exactly at a fixed count (S9's databases are byte for byte S8's), and S7, S8 and S9 ran at 12. `build/` may be a link to a folder elsewhere, and CI starts it empty. Detailed routing, of the base and of each revision, needs about 26 GB of memory, so `make signoff` runs one detailed route at a time and starts each sign-off run in the background beside the next revision's session.
