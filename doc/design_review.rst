@@ -501,3 +501,25 @@ change cannot be seen at the ports. Both are listed below with the reason.
      - The extra loads occur between tokens, while the gated weights still
        hold the last window. They write the total register with the value
        that it already holds, so neither k nor any output changes.
+
+A third mutant survived ECO 1's draw in runs S8 and S9, although its change
+can be seen at the ports. It inverts bit 0 of ``first & third`` in the
+majority of group 2 at level 2 of ``u_forward_energy_tree``
+(``rtl/carry_save_tree.sv``, line 67, in the occlusion check). Bit 0 of all
+three rows of that group is always 0, so the mutant sets bit 0 of the
+majority, and the forward energy comes out 2 too large for every vector.
+The threshold then grows by twice ALPHA, which changes the verdict only for
+a round trip just above the threshold. The base's bench has such round
+trips in its case ``boundary_16x6`` (margins 0, +1 and -1), but ECO 1's case
+list did not take that case, since ECO 1 leaves the occlusion check as it
+is. ECO 1's case list now includes it (``model/make_cases.py``,
+``tests/cases/eco1/``). With ``+test=cases +revision=eco1`` on a copy of
+ECO 1's RTL that carries the mutant, the bench passed with the old case
+list and failed with the new one (four vectors of ``boundary_16x6``
+expected occluded, reported not occluded). The unchanged ECO 1 RTL passes
+the new list. The copy with the mutant is not committed. After run S9,
+``signoff run signoff/snare_ofr_eco1.toml --only bench,coverage,mutants`` on
+S9's ECO 1 RTL with the new list passed (SIGNOFF PARTIAL, 3 of 3 run):
+the bench's 16 items, lines 100% and branches 98.1%, and mutants 30 of 30
+caught (this one by ``+test=cases``, one more proved equivalent) and 19 of
+20 of the control draw.

@@ -417,10 +417,14 @@ def self_target_flow(random_source):
     return flow
 
 
-# Base cases kept for ECO 1, with the scenes where its centre weight matters
+# Base cases kept for ECO 1, with the scenes where its centre weight matters,
+# and the round trips at the threshold: ECO 1 leaves the occlusion check as it
+# is, but only a vector at the threshold shows an energy that is a few units
+# off (a carry-save mutant of the forward energy survived ECO 1's bench
+# without it)
 ECO1_BASE_CASES = ("scene_24x16", "scene_61x10", "scene_9x40",
                    "parity_inject_24x16", "after_inject_24x16", "width1_1x24",
-                   "tiny_3x2", "tiny_5x5", "extreme_max_16x8",
+                   "tiny_3x2", "tiny_5x5", "boundary_16x6", "extreme_max_16x8",
                    "zero_table_16x12", "random_weights_32x16")
 
 

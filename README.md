@@ -6,9 +6,11 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 ## Release 1.1
 
-Release 1.1 is declared from run S9. Its design and flow files are those of 783a45c, at which S9 was made; the release commit adds S9's `runs/signoff.csv`, records and documents. All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each. Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause; the RTL is still that of 6fc63ce.
+Release 1.1 is commit 1015ed1, declared from run S9. Its design and flow files are those of 783a45c, at which S9 was made; 1015ed1 adds S9's `runs/signoff.csv`, records and documents. All three revisions are signed off: `signoff` gives SIGNOFF PASS and every own check passes for `snare_ofr`, `snare_ofr_eco1` and `snare_ofr_eco2`, and `signoff run --release` (`make release`) passes for each. Release 1.1 adds spare-cell groups to the base and treats four open points of release 1.0 at their cause; the RTL is still that of 6fc63ce.
 
 **The run.** S9 is one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty `build/` in a clean clone of 783a45c, started at 22:29:48. It built the base with its spares (ECO round: 0 router markers in one attempt, 1,921 s), both revisions from the base's database (ECO 2 with its repair round), and ran sign-off and the own checks of all three. It ended with exit 0 after 13,187 s of wall time (3 h 40 min) at 12 threads; detailed routing needs about 26 GB of memory. `--record` renewed `runs/signoff.csv` (committed). `make release THREADS=12` then ran `signoff run --release` for the three revisions side by side in the same checkout, with 5 jobs each, in 1,755 s: SIGNOFF PASS for the base (28 checks passed), ECO 1 (29) and ECO 2 (29), the record check included. Every database of S9 is byte for byte that of run S8 at 6849919, whose ECO 1 had failed only [frozen] on a configuration entry since corrected (`runs/closure.rst`, sections 13 and 14). To rebuild release 1.1, run `make signoff THREADS=12` and then `make release THREADS=12` from an empty `build/` at its commit; at 12 threads the databases repeat S9's, and at another thread count the layout differs and its figures are checked against `runs/signoff.csv` by `--release`.
+
+**Since release 1.1.** ECO 1's bench case list now takes the base's case `boundary_16x6`, round trips at, just above and just below the threshold. A mutant of ECO 1's draw (bit 0 of a carry-save majority in the forward energy, which makes every forward energy 2 too large) had survived ECO 1's sign-off in S8 and S9 without it; with it, `signoff run signoff/snare_ofr_eco1.toml --only bench,coverage,mutants` on S9's ECO 1 RTL caught 30 of 30 drawn mutants (`doc/design_review.rst`, section 2). Layouts, constraints and the recorded figures do not change; ECO 1's whole sign-off has not been run again with the new list.
 
 | Change since 1.0 | Files | Record |
 |---|---|---|
