@@ -224,8 +224,9 @@ The findings, with their severity, fix and covering run, are listed below.
        wrapping 16-bit counter reads 0 for the worst stripe.
      - Serious
      - OCC_COUNT saturates at 65,535 (section 10.2).
-     - ``+test=registers`` of the ECO 2 revision, with a fully occluded
-       256 x 256 stripe. ECO 2 is not built yet.
+     - ``+test=occluded +revision=eco2``: a fully occluded 256 x 256
+       stripe reads 65,535 in OCC_COUNT and OCC_LAST, and the next take
+       clears OCC_COUNT only (passed in ECO 2's sign-off bench of run S9).
    * - S3
      - With the next START queued, the take clears the count about one core
        cycle after the stripe ends, well before an AXI read can return it, so
@@ -233,8 +234,9 @@ The findings, with their severity, fix and covering run, are listed below.
      - Serious
      - OCC_LAST (0x044) holds the final count of the last completed stripe
        until the next stripe ends (section 10.2).
-     - ``+test=registers`` of the ECO 2 revision, reading 0x044 after each of
-       several back-to-back stripes. ECO 2 is not built yet.
+     - ``+test=occluded +revision=eco2``: OCC_LAST of a stripe read after
+       the next one has started, with the next START queued (passed in
+       ECO 2's sign-off bench of run S9).
    * - S4
      - The synchronizer asserts asynchronously, so replicated tree copies
        can see ``aresetn`` in different cycles. With a START write in that
@@ -478,8 +480,8 @@ The findings, with their severity, fix and covering run, are listed below.
 ====================
 
 S1 and S4 are built into the RTL and covered by ``+test=start`` and
-``+test=resets``. S2 and S3 belong to ECO 2, which is not made yet. Their rules
-stand in section 10.2, and their tests will be written with the ECO 2 patch.
+``+test=resets``. S2 and S3 belong to ECO 2. Their rules stand in section
+10.2, and ``+test=occluded`` of the ECO 2 revision tests them.
 
 Two mutants of the RTL survive the sign-off mutant check because their
 change cannot be seen at the ports. Both are listed below with the reason.
