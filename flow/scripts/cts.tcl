@@ -337,8 +337,7 @@ estimate_parasitics -placement
 # than the wire-heavy tree, so the residue is split between the corners.
 proc delay_clock_nets {sites} {
     global delay_buffer balance_step
-    set per_buffer 0.0
-    set counts {}
+    upvar #0 delay_counts counts delay_per_buffer per_buffer
     set batches {}
     set lags {}
     for {set round 0} {$round < 8} {incr round} {
@@ -401,6 +400,205 @@ proc pin_arrival {pin_name} {
 proc mean_arrival {clock_name} {
     return [expr {([mean_clock_arrival $clock_name slow] + [mean_clock_arrival $clock_name fast]) / 2}]
 }
+
+# ---------------------------------------------------------------- gated branches
+# The tree builder hangs the clock gates on its macro tree, under chains of
+# its own delay buffers, and balances the gated branches coarsely. In run
+# S10 their mean arrivals at SS spread from -28 to +51 ps around the
+# register mean after routing; the latest registers (the window unit's
+# index branch) reached 462.3 ps at SS against the 455 ps of the
+# specification (section 7.6), and the vote branch of lane 4 was clocked
+# 52 ps after its decision branch, which took the decision loop's reserve
+# (specification, section 7.1) to +34.1 ps. Each gated branch of clk is
+# therefore brought to the register mean, by the mean of the two corners:
+# - a late branch's gate moves up its chain of tree buffers, to the net
+#   whose arrival brings the branch nearest the mean, among the nets whose
+#   driver lies within gate_reach um of the gate, so that the gate's clock
+#   pin keeps a short wire; a buffer left without loads is removed;
+# - an early branch's gate gets a delay buffer of its own at its clock pin,
+#   which joins the delay chains below (one more buffer a time while the
+#   branch is still more than half a buffer early).
+# Trials of this stage on S10's placement took the latest register at SS
+# from 464.5 to 440.7 ps and the port registers' offset from the mean from
+# 33.8 to 20.5 ps.
+# Only branches more than gate_tolerance ps from the mean are touched.
+set gate_tolerance 10.0
+
+# Arrival of every register of clk, in ps, mean of the two corners
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set arrivals {}
+    dict for {pin values} [dict get $latencies clk] {
+        if {![dict exists $values slow] || ![dict exists $values fast]} continue
+        dict set arrivals [get_full_name [$pin instance]] \
+            [expr {([dict get $values slow] + [dict get $values fast]) / 2 * 1e12}]
+    }
+    return $arrivals
+}
+
+# Mean arrival of a gate's registers, from register_arrivals
+proc branch_mean {arrivals gate} {
+    set times {}
+    foreach iterm [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {[dict exists $arrivals $name]} {
+            lappend times [dict get $arrivals $name]
+        }
+    }
+    if {![llength $times]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc gate_branch_arrival {gate_name} {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    return [branch_mean [register_arrivals] $gate]
+}
+
+# Offsets of the gated branches of clk from the register mean
+proc gate_offsets {} {
+    set arrivals [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set offsets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+        set branch [branch_mean $arrivals $inst]
+        if {$branch eq ""} continue
+        dict set offsets [$inst getName] [expr {$branch - $mean}]
+    }
+    return $offsets
+}
+
+# Nets above a clock pin through the tree's buffers, nearest first, each
+# with its driver
+proc upstream_nets {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} { set driver [$net_iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend chain [list $net $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Tree buffers left without loads, removed up the chain
+proc remove_idle_buffers {start} {
+    set removed 0
+    set driver $start
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set output_net [[$driver findITerm Y] getNet]
+        if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} break
+        set input_net [[$driver findITerm A] getNet]
+        set name [$driver getName]
+        delete_instance [get_cells $name]
+        if {$output_net ne "NULL"} {
+            delete_net [get_nets [$output_net getName]]
+        }
+        incr removed
+        set driver NULL
+        if {$input_net ne "NULL"} {
+            foreach net_iterm [$input_net getITerms] {
+                if {[$net_iterm isOutputSignal]} { set driver [$net_iterm getInst] }
+            }
+        }
+    }
+    return $removed
+}
+
+proc balance_gates {} {
+    global block gate_tolerance gate_reach delay_buffer gate_site_of
+    set gate_moves 0
+    set gate_removed 0
+    set gate_sites {}
+    set delayed 0
+    set offsets [gate_offsets]
+    foreach {gate_name offset} $offsets {
+        set gate [$block findInst $gate_name]
+        set clock_pin [$gate findITerm CLK]
+        lassign [$clock_pin getAvgXY] found gate_x gate_y
+        if {$offset > $gate_tolerance} {
+            set chain [upstream_nets $clock_pin]
+            if {[llength $chain] < 2} continue
+            lassign [lindex $chain 0] own_net own_driver
+            set own_arrival [pin_arrival [$own_driver getName]/Y]
+            set best {}
+            set best_residue $offset
+            foreach link [lrange $chain 1 end] {
+                lassign $link net driver
+                lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+                if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $gate_reach * 1000} continue
+                set residue [expr {$offset - ($own_arrival - [pin_arrival [$driver getName]/Y])}]
+                if {abs($residue) < abs($best_residue)} {
+                    set best_residue $residue
+                    set best $net
+                }
+            }
+            if {$best eq "" || abs($best_residue) > $offset - 5.0} {
+                puts [format "CTS gate %-50s %+6.1f ps, no upstream net within %d um brings it nearer" \
+                    $gate_name $offset $gate_reach]
+                continue
+            }
+            set own_name [$own_net getName]
+            disconnect_pin [get_nets $own_name] [get_pins $gate_name/CLK]
+            connect_pin [get_nets [$best getName]] [get_pins $gate_name/CLK]
+            set removed [remove_idle_buffers $own_driver]
+            incr gate_removed $removed
+            incr gate_moves
+            puts [format "CTS gate %-50s %+6.1f ps, moved from %s to %s (%+.1f ps expected), %d idle buffers removed" \
+                $gate_name $offset $own_name [$best getName] $best_residue $removed]
+        }
+    }
+
+    # The estimator must see the moved loads before a buffer goes in (EST-0104)
+    foreach {gate_name offset} $offsets {
+        if {$offset < -$gate_tolerance} {
+            estimate_parasitics -placement
+            lassign [[[$block findInst $gate_name] findITerm CLK] getAvgXY] found gate_x gate_y
+            # A gate delayed before keeps its chain, which grows
+            if {[dict exists $gate_site_of $gate_name]} {
+                set site [dict get $gate_site_of $gate_name]
+                if {[$block findNet [lindex $site 1]] ne "NULL"} {
+                    lappend gate_sites $site
+                    puts [format "CTS gate %-50s %+6.1f ps, on its delay chain" $gate_name $offset]
+                    continue
+                }
+            }
+            set site_name "gate_[dict size $gate_site_of]"
+            set location [list [expr {$gate_x / 1e3}] [expr {$gate_y / 1e3}]]
+            insert_buffer \
+                -load_pins   [get_pins $gate_name/CLK] \
+                -buffer_cell $delay_buffer \
+                -location    $location \
+                -buffer_name ${site_name}_delay_0 \
+                -net_name    ${site_name}_delay_0
+            # The tool appends a number to the given net name
+            set gate_net [[[[$block findInst $gate_name] findITerm CLK] getNet] getName]
+            set site [list $site_name $gate_net $location \
+                [list gate_branch_arrival $gate_name] {mean_arrival clk}]
+            dict set gate_site_of $gate_name $site
+            lappend gate_sites $site
+            incr delayed
+            puts [format "CTS gate %-50s %+6.1f ps, delay buffer %s_delay_0 at its clock pin" \
+                $gate_name $offset $site_name]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "CTS $gate_moves gates moved up their chains ($gate_removed idle buffers removed), $delayed early gates given a delay buffer, [llength $gate_sites] early gates on delay chains"
+    return $gate_sites
+}
+
+# Buffers inserted and the delay of one buffer, learnt by each call of
+# delay_clock_nets and kept for the next
+set gate_site_of {}
+set delay_counts {}
+set delay_per_buffer 0.0
 
 # ---------------------------------------------------------------- SRAMs on the register tree
 # Each SRAM gets a clock buffer of its own, fed from a net of the ungated clk
@@ -496,7 +694,12 @@ lappend sites [list aclk [[[$block findBTerm aclk] getNet] getName] \
 
 detailed_placement
 estimate_parasitics -placement
-delay_clock_nets $sites
+
+# The gated branches are balanced once the SRAMs hang on the tree, since an
+# SRAM's wire on a net delays the whole subtree below it, and once more
+# after the delay chains, which move the mean
+delay_clock_nets [concat $sites [balance_gates]]
+delay_clock_nets [concat $sites [balance_gates]]
 
 # ---------------------------------------------------------------- scan order
 source [file join $project_root flow scripts scan_order.tcl]
@@ -535,6 +738,29 @@ puts "CTS repair done after [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- insertion guard
+# The specification allows 455 ps of insertion delay at SS (section 7.6).
+# In run S10 the latest register stood at 464.5 ps here and at 462.3 ps
+# after routing, which only the own check at the end found; the stage now
+# stops, without a database, while the latest register here is later than
+# insertion_guard
+set insertion_guard 450.0
+sta::worst_slack_cmd max
+set latest 0.0
+set latest_pin ""
+dict for {pin values} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {![dict exists $values slow]} continue
+    set time [expr {[dict get $values slow] * 1e12}]
+    if {$time > $latest} {
+        set latest $time
+        set latest_pin [get_full_name $pin]
+    }
+}
+puts [format "CTS latest clk arrival at SS %.1f ps at %s, guard %.1f ps" $latest $latest_pin $insertion_guard]
+if {$latest > $insertion_guard} {
+    error [format "CTS latest clk arrival at SS %.1f ps exceeds the guard of %.1f ps" $latest $insertion_guard]
+}
 write_db [file join $build_dir 6_cts.odb]
 
 # ---------------------------------------------------------------- reports
