@@ -4,8 +4,8 @@
 # Register cones compared, copied and proved
 # ------------------------------------------------------------------------------
 """Compares the register cones of the base's and the patched synthesized
-netlists and writes the changed cones of the patched one as a Tcl data file
-for the database edit."""
+netlists and writes the changed cones of the patched one, and the base
+flops that it lacks, as a Tcl data file for the database edit."""
 
 import argparse
 import gzip
@@ -26,6 +26,7 @@ class Cell:
         self.pins = {}
         self.functions = {}
         self.sequential = False
+        self.clock_gate = False
         self.macro = False
 
 
@@ -55,9 +56,11 @@ def read_liberty(paths):
                     cell.pins[pin] = stripped.split(':')[1].strip(' ;')
                 elif stripped.startswith('function') and pin is not None:
                     cell.functions[pin] = stripped.split(':', 1)[1].strip(' ;"')
-                elif re.match(r'^(ff|latch|statetable)\s*\(', stripped) \
-                        or stripped.startswith('clock_gating_integrated_cell'):
+                elif re.match(r'^(ff|latch|statetable)\s*\(', stripped):
                     cell.sequential = True
+                elif stripped.startswith('clock_gating_integrated_cell'):
+                    cell.sequential = True
+                    cell.clock_gate = True
                 elif stripped.startswith('memory'):
                     cell.macro = True
                     cell.sequential = True
@@ -453,6 +456,28 @@ class Netlist:
             found[('port', port)] = port
         return found
 
+    def fanout_endpoints(self, nets):
+        """Endpoints that read the nets through combinational gates."""
+        found = set()
+        seen = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.output_ports:
+                found.add(('port', net))
+            for inst_name, pin, bit in self.loads[net]:
+                if self.kind(inst_name) != 'gate':
+                    found.add(('pin', inst_name, pin, bit))
+                    continue
+                cell_type, pins = self.instances[inst_name]
+                cell = self.cells[cell_type]
+                pending.extend(pins[output][0] for output in pins
+                               if cell.pins[output] == 'output' and pins[output][0] is not None)
+        return found
+
 
 def cell_class(cell_type):
     """Function of a cell without drive strength and threshold."""
@@ -725,6 +750,38 @@ def tcl_word(text):
     return '{' + text + '}'
 
 
+def removed_flops(base, base_endpoints, missing):
+    """Flops of the base that the revision lacks, each with every input
+    pin missing; any other missing endpoint stops the patch."""
+    ports = [key[1] for key in missing if key[0] == 'port']
+    if ports:
+        raise SystemExit(f'output ports of the base missing in the revision ({len(ports)}): {ports[:10]}')
+
+    names = sorted({key[1] for key in missing})
+    other = []
+    for name in names:
+        cell = base.cells[base.instances[name][0]]
+        if cell.macro:
+            other.append((name, 'macro'))
+        elif cell.clock_gate:
+            other.append((name, 'clock gate'))
+        elif not cell.sequential:
+            other.append((name, 'gate'))
+    if other:
+        raise SystemExit(f'cells of the base other than flops missing in the revision ({len(other)}): {other[:10]}')
+
+    missing_set = set(missing)
+    kept_pins = defaultdict(list)
+    for key in base_endpoints:
+        if key[0] == 'pin' and key[1] in names and key not in missing_set:
+            kept_pins[key[1]].append(key[2])
+    if kept_pins:
+        partial = sorted((name, sorted(pins)) for name, pins in kept_pins.items())
+        raise SystemExit(f'flops of the base partly missing in the revision ({len(partial)}), '
+                         f'with the pins that it keeps: {partial[:10]}')
+    return names
+
+
 def patch(arguments, cells):
     base = Netlist(arguments.base, cells)
     revision = Netlist(arguments.revision, cells)
@@ -733,8 +790,7 @@ def patch(arguments, cells):
     base_endpoints = base.endpoints()
     revision_endpoints = revision.endpoints()
     missing = sorted(set(base_endpoints) - set(revision_endpoints))
-    if missing:
-        raise SystemExit(f'endpoints of the base missing in the revision: {missing[:10]}')
+    removed = removed_flops(base, base_endpoints, missing)
     shared = sorted(set(base_endpoints) & set(revision_endpoints))
     added = sorted(set(revision_endpoints) - set(base_endpoints))
 
@@ -743,8 +799,26 @@ def patch(arguments, cells):
           f'proved equal {result["proved_equal"]}, different in simulation {result["simulated_different"]}, '
           f'proved different {result["proved_different"]}')
 
-    changed_pins = [key for key in result['differing'] if key[0] == 'pin']
-    changed_ports = [key for key in result['differing'] if key[0] == 'port']
+    # A shared endpoint that reads a removed flop loses that input, so its
+    # cone is copied from the revision even where the two prove equal
+    removed_outputs = []
+    for name in removed:
+        cell_type, pins = base.instances[name]
+        removed_outputs += [pins[pin][0] for pin in pins
+                            if cells[cell_type].pins[pin] == 'output' and pins[pin][0] is not None]
+    forced = sorted(base.fanout_endpoints(removed_outputs) & set(shared))
+    differing = sorted(set(result['differing']) | set(forced))
+    if removed:
+        print(f'CONE removed flops {len(removed)}')
+        for name in removed:
+            print(f'CONE   removed  {name}')
+        print(f'CONE endpoints reading removed flops {len(forced)} '
+              f'({len(set(forced) - set(result["differing"]))} of them otherwise equal)')
+        for key in forced:
+            print(f'CONE   forced   {key[1]}/{key[2]}' if key[0] == 'pin' else f'CONE   forced   {key[1]}')
+
+    changed_pins = [key for key in differing if key[0] == 'pin']
+    changed_ports = [key for key in differing if key[0] == 'port']
     odd = [key for key in changed_pins if key[2] != 'D' or revision.kind(key[1]) != 'sequential']
     if odd:
         raise SystemExit(f'changed endpoints other than flop D pins: {odd}')
@@ -815,6 +889,11 @@ def patch(arguments, cells):
                 source = f'gate {tcl_word(database_name(clock_driver[0]))}'
             channel.write(f'    {{{tcl_word(database_name(name))} {cell_type} {{{source}}} '
                           f'{tcl_word(pins["CLK"][0])} {net_names[qn]}}}\n')
+        channel.write('}\n\n')
+
+        channel.write('set cone_removed_flops {\n')
+        for name in removed:
+            channel.write(f'    {tcl_word(database_name(name))}\n')
         channel.write('}\n\n')
 
         lines = []

@@ -8,7 +8,8 @@
 # the revision's synthesized netlists (eco/cone_patch.py). The cones are
 # copied into the database under new names, joined to the existing nets of
 # their registers and ports, and the base gates left without loads are
-# swept. The synthesized flops have only QN, as have the database's scan
+# swept. Base flops that the revision lacks leave their scan chains and the
+# database. The synthesized flops have only QN, as have the database's scan
 # flops, so a cone reads the same net in both. No existing cell moves.
 
 set block  [ord::get_db_block]
@@ -220,10 +221,114 @@ foreach root $cone_roots {
     eco2_connect $iterm [eco2_net $reference]
 }
 
+# ---------------------------------------------------------------- removed flops
+# Chains are traced from each scan_in port through the SI pins, across the
+# buffers that hold repair put in the shift paths
+proc eco2_successor {start} {
+    set found {}
+    set pending [list $start]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "ECO2 scan path from [$start getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+proc eco2_chains {} {
+    global block
+    set chains {}
+    for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+        set flops {}
+        set next [eco2_successor [$bterm getNet]]
+        while {![string match scan_out* $next]} {
+            lappend flops $next
+            set next [eco2_successor [[$next findITerm QN] getNet]]
+        }
+        dict set chains $index [list $next $flops]
+    }
+    return $chains
+}
+
+set chains [eco2_chains]
+set lengths_before [lmap {index entry} $chains {llength [lindex $entry 1]}]
+set chain_of {}
+dict for {index entry} $chains {
+    foreach inst [lindex $entry 1] {
+        dict set chain_of [$inst getName] $index
+    }
+}
+
+# A chain whose last flop goes would need its scan_out port moved, which
+# the edit does not do
+foreach name $cone_removed_flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO2 removed flop $name not in the database"
+    }
+    if {![string match SDF* [[$inst getMaster] getName]] || ![dict exists $chain_of $name]} {
+        error "ECO2 removed flop $name is not a scan flop of a chain"
+    }
+    lassign [dict get $chains [dict get $chain_of $name]] chain_out flops
+    if {[[lindex $flops end] getName] eq $name} {
+        error "ECO2 removed flop $name is the last flop before $chain_out"
+    }
+}
+
+# A flop that the revision lacks leaves its chain: its successor's SI takes
+# the net of its own SI. The hold buffers that fed the successor are swept
+# with the flop's D and QN cones.
+set removed_flops 0
+foreach name $cone_removed_flops {
+    set inst [$block findInst $name]
+    set next [eco2_successor [[$inst findITerm QN] getNet]]
+    set si_net [[$inst findITerm SI] getNet]
+    set next_net [eco2_disconnect [$next findITerm SI]]
+    eco2_connect [$next findITerm SI] $si_net
+    lappend sweep_nets [$next_net getName]
+    foreach pin {D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            lappend sweep_nets [$net getName]
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            eco2_disconnect $iterm
+        }
+    }
+    puts "ECO2 removed flop $name from chain [dict get $chain_of $name], SI of [$next getName] bypasses it"
+    lappend removed_insts [$inst getName]
+    odb::dbInst_destroy $inst
+    incr removed_flops
+}
+puts "ECO2 removed flops $removed_flops"
+
 # ---------------------------------------------------------------- sweep
 # Gates whose outputs drive nothing go, then the gates before them. Flops,
 # clock gates and macros stay whatever they drive.
 set removed_nets 0
+set swept 0
 while {[llength $sweep_nets]} {
     set name [lindex $sweep_nets end]
     set sweep_nets [lrange $sweep_nets 0 end-1]
@@ -257,6 +362,7 @@ while {[llength $sweep_nets]} {
     if {$used} continue
     lappend removed_insts [$inst getName]
     odb::dbInst_destroy $inst
+    incr swept
     foreach output $outputs {
         if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
             dict unset changed_nets [$output getName]
@@ -468,59 +574,11 @@ foreach entry $new_flops {
 set targets [eco2_relax $targets $anchors $pulls 40]
 
 # ---------------------------------------------------------------- scan chains
-# Chains are traced from each scan_in port through the SI pins, across the
-# buffers that hold repair put in the shift paths. Each new flop is spliced
-# between two neighbours of one chain on its own leaf where the detour is
-# shortest, so that the chain gains no hop between leaves. It takes the
-# neighbours' SI net, with its hold buffers, and passes its QN on.
-proc eco2_successor {start} {
-    set found {}
-    set pending [list $start]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                lappend found [$bterm getName]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend found $inst
-            } elseif {[regexp {^(BUF|HB)} $master]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            }
-        }
-    }
-    if {[llength $found] != 1} {
-        error "ECO2 scan path from [$start getName] reaches [llength $found] scan inputs"
-    }
-    return [lindex $found 0]
-}
-
-proc eco2_chains {} {
-    global block
-    set chains {}
-    for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
-        set flops {}
-        set next [eco2_successor [$bterm getNet]]
-        while {![string match scan_out* $next]} {
-            lappend flops $next
-            set next [eco2_successor [[$next findITerm QN] getNet]]
-        }
-        dict set chains $index [list $next $flops]
-    }
-    return $chains
-}
-
+# Each new flop is spliced between two neighbours of one chain on its own
+# leaf where the detour is shortest, so that the chain gains no hop between
+# leaves. It takes the neighbours' SI net, with its hold buffers, and passes
+# its QN on.
 set chains [eco2_chains]
-set lengths_before [lmap {index entry} $chains {llength [lindex $entry 1]}]
 
 proc eco2_distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
@@ -617,9 +675,10 @@ set existing_changed [llength [lmap name [dict keys $changed_nets] {
     if {[dict exists $new_nets $name] && ![llength [[dict get $new_nets $name] getBTerms]]} continue
     set name
 }]]
-puts [format "ECO2 cells added %d (%d flops, %d cone gates, %d others), removed %d" \
+puts [format "ECO2 cells added %d (%d flops, %d cone gates, %d others), removed %d (%d flops, %d swept, %d others)" \
     [llength $new_insts] [llength $new_flops] [llength $cone_gates] \
-    [expr {[llength $new_insts] - [llength $new_flops] - [llength $cone_gates]}] [llength $removed_insts]]
+    [expr {[llength $new_insts] - [llength $new_flops] - [llength $cone_gates]}] [llength $removed_insts] \
+    $removed_flops $swept [expr {[llength $removed_insts] - $removed_flops - $swept}]]
 puts "ECO2 nets created $created_nets, removed $removed_nets, existing nets with changed pins $existing_changed"
 foreach name $removed_insts {
     puts "ECO2 removed $name"

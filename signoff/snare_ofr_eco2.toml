@@ -19,6 +19,11 @@ gds   = "build/snare_ofr_eco2/6_final.gds"
 # under the names of the patched netlist, and the read-data flops of bits
 # 14 and 15 (tied low in the base) join existing aclk leaves; each of these
 # two is named alone, so the other 30 read-data flops stay under the check.
+# The revision's synthesis drops 13 flops of the occlusion check that the
+# base keeps and that no output reads (the compare ignores the 8 low bits
+# of stage7_threshold, and the carries of bits 0 to 4 of the threshold's
+# carry-save form are zero): the edit takes them off their scan chain and
+# out of the database, and each leaves the clock tree under its own name.
 # The check takes the brackets of a name literally (ECO 1's table, run S10:
 # "g_lane[0]..." matched its cell, "g_lane[[]0]..." matched nothing).
 # Placement is
@@ -28,8 +33,21 @@ gds   = "build/snare_ofr_eco2/6_final.gds"
 [frozen]
 start  = "build/snare_ofr/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_config_copy.occluded_count*", "u_config_copy.occluded_last*", "u_axi_regs.s_axi_rdata[14]", "u_axi_regs.s_axi_rdata[15]"]
-reason = "the count registers of ECO 2 (OCC_COUNT and OCC_LAST) join existing leaves of the stripe clock, and the read-data flops of bits 14 and 15, which the base ties low, join existing leaves of aclk"
+except = ["u_config_copy.occluded_count*", "u_config_copy.occluded_last*", "u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_", "u_axi_regs.s_axi_rdata[15]$_SDFF_PP0_",
+          "u_occlusion_check.stage6_threshold_sum[0]$_DFF_P_",
+          "u_occlusion_check.stage6_threshold_sum[1]$_DFF_P_",
+          "u_occlusion_check.stage6_threshold_sum[2]$_DFF_P_",
+          "u_occlusion_check.stage6_threshold_sum[3]$_DFF_P_",
+          "u_occlusion_check.stage6_threshold_sum[4]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[0]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[1]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[2]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[3]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[4]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[5]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[6]$_DFF_P_",
+          "u_occlusion_check.stage7_threshold[7]$_DFF_P_"]
+reason = "the count registers of ECO 2 (OCC_COUNT and OCC_LAST) join existing leaves of the stripe clock, the read-data flops of bits 14 and 15, which the base ties low, join existing leaves of aclk, and the 13 occlusion-check flops that the revision's synthesis drops as unread (stage6_threshold_sum bits 0 to 4, stage7_threshold bits 0 to 7) leave their leaves"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
