@@ -799,23 +799,27 @@ def patch(arguments, cells):
           f'proved equal {result["proved_equal"]}, different in simulation {result["simulated_different"]}, '
           f'proved different {result["proved_different"]}')
 
-    # A shared endpoint that reads a removed flop loses that input, so its
-    # cone is copied from the revision even where the two prove equal
+    # A shared endpoint whose base cone reads a removed flop either differs,
+    # and its cone is copied from the revision, or was proved equal to the
+    # revision's cone, which lacks the removed flop: the proof leaves every
+    # cone input free, so the endpoint does not depend on that flop, and
+    # the edit ties the flop's loads to a constant
     removed_outputs = []
     for name in removed:
         cell_type, pins = base.instances[name]
         removed_outputs += [pins[pin][0] for pin in pins
                             if cells[cell_type].pins[pin] == 'output' and pins[pin][0] is not None]
-    forced = sorted(base.fanout_endpoints(removed_outputs) & set(shared))
-    differing = sorted(set(result['differing']) | set(forced))
+    reading = sorted(base.fanout_endpoints(removed_outputs) & set(shared))
+    differing = sorted(result['differing'])
+    tied = [key for key in reading if key not in set(differing)]
     if removed:
         print(f'CONE removed flops {len(removed)}')
         for name in removed:
             print(f'CONE   removed  {name}')
-        print(f'CONE endpoints reading removed flops {len(forced)} '
-              f'({len(set(forced) - set(result["differing"]))} of them otherwise equal)')
-        for key in forced:
-            print(f'CONE   forced   {key[1]}/{key[2]}' if key[0] == 'pin' else f'CONE   forced   {key[1]}')
+        print(f'CONE endpoints reading removed flops {len(reading)}: '
+              f'{len(reading) - len(tied)} changed, {len(tied)} proved not to depend on them')
+        for key in tied:
+            print(f'CONE   tied     {key[1]}/{key[2]}' if key[0] == 'pin' else f'CONE   tied     {key[1]}')
 
     changed_pins = [key for key in differing if key[0] == 'pin']
     changed_ports = [key for key in differing if key[0] == 'port']

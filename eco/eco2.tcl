@@ -299,6 +299,7 @@ foreach name $cone_removed_flops {
 # the net of its own SI. The hold buffers that fed the successor are swept
 # with the flop's D and QN cones.
 set removed_flops 0
+set removed_outputs {}
 foreach name $cone_removed_flops {
     set inst [$block findInst $name]
     set next [eco2_successor [[$inst findITerm QN] getNet]]
@@ -306,6 +307,7 @@ foreach name $cone_removed_flops {
     set next_net [eco2_disconnect [$next findITerm SI]]
     eco2_connect [$next findITerm SI] $si_net
     lappend sweep_nets [$next_net getName]
+    lappend removed_outputs [[[$inst findITerm QN] getNet] getName]
     foreach pin {D QN} {
         set net [[$inst findITerm $pin] getNet]
         if {$net ne "NULL"} {
@@ -329,52 +331,91 @@ puts "ECO2 removed flops $removed_flops"
 # clock gates and macros stay whatever they drive.
 set removed_nets 0
 set swept 0
-while {[llength $sweep_nets]} {
-    set name [lindex $sweep_nets end]
-    set sweep_nets [lrange $sweep_nets 0 end-1]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [eco2_loads $net]} continue
-    set driver [eco2_driver $net]
-    if {$driver eq "NULL"} {
-        if {![llength [$net getITerms]]} {
-            dict unset changed_nets $name
-            odb::dbNet_destroy $net
-            incr removed_nets
+proc eco2_sweep {} {
+    global block sweep_nets changed_nets removed_insts removed_nets swept
+    while {[llength $sweep_nets]} {
+        set name [lindex $sweep_nets end]
+        set sweep_nets [lrange $sweep_nets 0 end-1]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [eco2_loads $net]} continue
+        set driver [eco2_driver $net]
+        if {$driver eq "NULL"} {
+            if {![llength [$net getITerms]]} {
+                dict unset changed_nets $name
+                odb::dbNet_destroy $net
+                incr removed_nets
+            }
+            continue
         }
-        continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
-    set used 0
-    set outputs {}
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
-        if {[$iterm isOutputSignal]} {
-            if {[eco2_loads $pin_net]} { set used 1 }
-            lappend outputs $pin_net
-        } else {
-            lappend inputs [$pin_net getName]
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+        set used 0
+        set outputs {}
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+            if {[$iterm isOutputSignal]} {
+                if {[eco2_loads $pin_net]} { set used 1 }
+                lappend outputs $pin_net
+            } else {
+                lappend inputs [$pin_net getName]
+            }
         }
-    }
-    if {$used} continue
-    lappend removed_insts [$inst getName]
-    odb::dbInst_destroy $inst
-    incr swept
-    foreach output $outputs {
-        if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
-            dict unset changed_nets [$output getName]
-            odb::dbNet_destroy $output
-            incr removed_nets
+        if {$used} continue
+        lappend removed_insts [$inst getName]
+        odb::dbInst_destroy $inst
+        incr swept
+        foreach output $outputs {
+            if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+                dict unset changed_nets [$output getName]
+                odb::dbNet_destroy $output
+                incr removed_nets
+            }
         }
-    }
-    foreach input $inputs {
-        dict set changed_nets $input 1
-        lappend sweep_nets $input
+        foreach input $inputs {
+            dict set changed_nets $input 1
+            lappend sweep_nets $input
+        }
     }
 }
+eco2_sweep
+
+# ---------------------------------------------------------------- removed flops' other loads
+# What the sweep left on a removed flop's QN net, through buffers, reads
+# the flop in an endpoint's cone that cone_patch.py proved equal to the
+# revision's cone, which lacks the flop (the proof leaves every cone input
+# free), so the endpoint does not depend on it: each such load gets a tie
+# cell, holding QN at 1 as after a zero was captured, and the buffers and
+# the net that are then left without loads are swept.
+set removed_ties 0
+foreach name $removed_outputs {
+    set pending [list $name]
+    while {[llength $pending]} {
+        set net [$block findNet [lindex $pending 0]]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        lappend sweep_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+                set output [[$load findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending [$output getName]
+                }
+                continue
+            }
+            eco2_disconnect $iterm
+            eco2_connect $iterm [eco2_net {const 1}]
+            puts "ECO2 tied [$load getName]/[[$iterm getMTerm] getName], a load of removed flop output $name"
+            incr removed_ties
+        }
+    }
+}
+puts "ECO2 loads of removed flops tied $removed_ties"
+eco2_sweep
 
 # ---------------------------------------------------------------- placement targets
 # Each new cell goes to the weighted centre of the pins on its nets, new
