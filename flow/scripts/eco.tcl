@@ -59,6 +59,10 @@ set hold_margin  10
 
 global_route -start_incremental
 
+# The latest gated branches of clk move up their tree first, so that the
+# repair sees the clock that is routed (flow/scripts/clock_trim.tcl)
+source [file join $project_root flow scripts clock_trim.tcl]
+
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes 2 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
