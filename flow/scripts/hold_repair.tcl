@@ -132,10 +132,16 @@ check_placement -verbose
 # Three passes are run (-droute_end_iter 2, passes 0 to 2), and the stage
 # fails if any marker that the router reports names a new cell or a net
 # that the stage changed.
-write_db [file join $build_dir 8_hold_groute.odb]
+#
+# The router can stop with DRT-1231 on a pin without access point: in run
+# S11 it did so on the scan-enable pin of u_config_copy.cfg_width_m1[1], a
+# flop whose nets the stage had not touched, 70% into the first pass. As in
+# the round (eco_route.tcl), the nets of that cell then lose their wires as
+# well, join the changed nets, and the router starts again in a new session
+# from the database on disk, three times at most.
 set drc_report [file join $reports 8_hold_drc.rpt]
-file delete -force $drc_report [file join $build_dir 8_hold.odb]
 set route_script [file join $build_dir 8_hold_route.tcl]
+set route_log [file join $build_dir 8_hold_route.log]
 set channel [open $route_script w]
 puts $channel [list read_db [file join $build_dir 8_hold_groute.odb]]
 puts $channel {set_routing_layers -signal M2-M7 -clock M4-M7}
@@ -143,11 +149,39 @@ puts $channel [list detailed_route -output_drc $drc_report -droute_end_iter 2 -v
 puts $channel [list check_antennas -report_file [file join $reports 8_hold_antennas.rpt]]
 puts $channel [list write_db [file join $build_dir 8_hold.odb]]
 close $channel
-puts "HOLD detailed route of the changed nets in a new session"
-exec openroad -exit -no_splash -threads [ord::thread_count] $route_script >@ stdout 2>@ stderr
-if {![file exists [file join $build_dir 8_hold.odb]] || ![file exists $drc_report]} {
-    error "HOLD detailed route wrote no database or no violation report"
+set attempts 0
+while {1} {
+    incr attempts
+    file delete -force $drc_report $route_log [file join $build_dir 8_hold.odb]
+    write_db [file join $build_dir 8_hold_groute.odb]
+    puts "HOLD detailed route of the changed nets, attempt $attempts, in a new session"
+    set failed [catch {
+        exec openroad -exit -no_splash -threads [ord::thread_count] $route_script > $route_log 2>@1
+    } message]
+    set channel [open $route_log]
+    set log [read $channel]
+    close $channel
+    puts -nonewline $log
+    if {!$failed && [file exists [file join $build_dir 8_hold.odb]] && [file exists $drc_report]} break
+    if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name] || $attempts >= 3} {
+        error "HOLD detailed route failed in attempt $attempts: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "HOLD detailed route failed on $inst_name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "HOLD router stopped on a pin of $inst_name without access; its nets are routed again"
 }
+puts "HOLD detailed route attempts $attempts"
 
 set names {}
 foreach inst $added {
