@@ -75,8 +75,8 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco
 	$(STAGE) $(ROOT)/flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
 # ---------------------------------------------------------------- hold repair
-# Hold below the margin on the round's rerouted wires is repaired, and only
-# the changed nets are routed again (hold_repair.tcl). The session loads the
+# Hold below the margin on the round's rerouted wires is repaired, and every
+# signal net is routed again from its guides (hold_repair.tcl). The session loads the
 # fast corner alone, so that the port budgets count from its own mean arrival
 hold-repair: $(BUILD)/8_hold.odb
 

@@ -9,9 +9,9 @@
 # left one scan input, scan_in[6] to the first flop of its chain, at -4.6 ps
 # at FF in the flow's view and -7.4 ps in sign-off's, whose port budget
 # counts from another mean-arrival register. This stage times the rerouted
-# wires, repairs hold below the margin, and routes only the nets that the
-# repair changes. With nothing below the margin the database passes through
-# unchanged.
+# wires, repairs hold below the margin with every other cell locked, and
+# then routes every signal net again from its guides, as the round does.
+# With nothing below the margin the database passes through unchanged.
 #
 # The session loads the fast corner alone (CORNERS=fast, from backend.mk).
 # With the slow corner loaded as well, the port budgets at FF count from the
@@ -123,96 +123,31 @@ global_route -end_incremental -congestion_report_file [file join $reports 8_hold
 check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
-# An incremental detailed route, in a session of its own that reads the
-# database from disk, as the round's (eco_route.tcl). The router's first
-# pass routes the new nets. On the round's database it also reports the
-# markers that its checker finds in every routed database of this flow
-# (runs/eco_round.rst, section 2), which no further pass removes: the first
-# try of this stage in run S10 went through three more passes at 715 each.
-# Three passes are run (-droute_end_iter 2, passes 0 to 2), and the stage
-# fails if any marker that the router reports names a new cell or a net
-# that the stage changed.
-#
-# The router can stop with DRT-1231 on a pin without access point: in run
-# S11 it did so on the scan-enable pin of u_config_copy.cfg_width_m1[1], a
-# flop whose nets the stage had not touched, 70% into the first pass. As in
-# the round (eco_route.tcl), the nets of that cell then lose their wires as
-# well, join the changed nets, and the router starts again in a new session
-# from the database on disk, three times at most.
-set drc_report [file join $reports 8_hold_drc.rpt]
-set route_script [file join $build_dir 8_hold_route.tcl]
-set route_log [file join $build_dir 8_hold_route.log]
-set channel [open $route_script w]
-puts $channel [list read_db [file join $build_dir 8_hold_groute.odb]]
-puts $channel {set_routing_layers -signal M2-M7 -clock M4-M7}
-puts $channel [list detailed_route -output_drc $drc_report -droute_end_iter 2 -verbose 1]
-puts $channel [list check_antennas -report_file [file join $reports 8_hold_antennas.rpt]]
-puts $channel [list write_db [file join $build_dir 8_hold.odb]]
-close $channel
-set attempts 0
-while {1} {
-    incr attempts
-    file delete -force $drc_report $route_log [file join $build_dir 8_hold.odb]
-    write_db [file join $build_dir 8_hold_groute.odb]
-    puts "HOLD detailed route of the changed nets, attempt $attempts, in a new session"
-    set failed [catch {
-        exec openroad -exit -no_splash -threads [ord::thread_count] $route_script > $route_log 2>@1
-    } message]
-    set channel [open $route_log]
-    set log [read $channel]
-    close $channel
-    puts -nonewline $log
-    if {!$failed && [file exists [file join $build_dir 8_hold.odb]] && [file exists $drc_report]} break
-    if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name] || $attempts >= 3} {
-        error "HOLD detailed route failed in attempt $attempts: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "HOLD detailed route failed on $inst_name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            dict set touched [$net getName] $net
-        }
-    }
-    puts "HOLD router stopped on a pin of $inst_name without access; its nets are routed again"
-}
-puts "HOLD detailed route attempts $attempts"
-
-set names {}
-foreach inst $added {
-    dict set names [$inst getName] 1
-}
-dict for {name net} $touched {
-    dict set names $name 1
-}
-set markers 0
-set on_changed 0
-set channel [open $drc_report]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-        incr markers
-    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source $sources {
-            regsub {^(net|inst|iterm|bterm|blockage|obs):} $source {} source
-            set source [string map {\\ {}} $source]
-            if {[dict exists $names $source]} {
-                incr on_changed
-                puts "HOLD marker on a changed object: $line"
-            }
-        }
+# Every signal net loses its wires and is routed again from its guides, in
+# the round's sessions (eco_route.tcl), which must end with no router
+# violation. In run S11 an incremental route of the changed nets (403 hold
+# buffers, 804 nets) stopped twice in its third pass with DRT-1231 on the
+# scan-enable pin of u_config_copy.cfg_width_m1[1], a flop whose nets it
+# had not touched, and a third try, with that cell's nets routed again as
+# well, left 15 of its 744 markers on the changed nets. The round's routes
+# of every net from their guides have never stopped so (eco.tcl).
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
-close $channel
-if {$markers == 0 && [file size $drc_report] > 0} {
-    error "HOLD violation report $drc_report holds no line that this stage reads"
-}
-puts "HOLD router markers $markers, on new cells or changed nets $on_changed"
-if {$on_changed} {
-    error "HOLD detailed route left $on_changed markers on the changed nets"
+puts "HOLD wires of $unrouted further nets removed; every signal net is routed again"
+source [file join $::env(PROJECT_ROOT) flow scripts eco_route.tcl]
+file delete -force [file join $build_dir 8_hold.odb]
+eco_detailed_route_sessions $block [file join $build_dir 8_hold_groute.odb] \
+    [file join $build_dir 8_hold.odb] [file join $reports 8_hold_drc.rpt] \
+    [file join $reports 8_hold_antennas.rpt] HOLD
+set violations [eco_count_violations [file join $reports 8_hold_drc.rpt] HOLD]
+if {$violations} {
+    error "HOLD route of every net left $violations router violations"
 }
 puts "HOLD done after [expr {[clock seconds] - $start}] s"
