@@ -741,6 +741,15 @@ SRAM clock                        One BUFx12 at each SRAM clock pin, on the
                                   of the register mean, other than a clock
                                   gate's own copy net, and delayed to that
                                   mean
+Gated branch of ``clk``           Brought to the register mean (mean of SS and
+                                  FF) once the SRAMs hang on the tree, and
+                                  again after the delay chains: a branch more
+                                  than 10 ps late moves its gate up its chain
+                                  of tree buffers (within 50 um of the gate),
+                                  a branch more than 10 ps early gets a delay
+                                  buffer at its gate's clock pin
+Latest register after the tree    At most 450 ps at SS by the flow's estimate,
+                                  or the stage stops without a database
 ================================  ==============================================
 
 The limits follow from the routed design of run R1 and sign-off S2. There,
@@ -755,6 +764,13 @@ their sinks because the lane columns are 70 to 77% full after repair, and
 the legalizer had moved 18 of them 35 um away. With these rules the
 estimate after the tree gives at most 42 ps at a register clock pin at TT
 and 63.7 ps at SS (run C9), and the routed figures are in section 7.6.1.
+
+The tree builder balances the gated branches coarsely. In run S10 their
+mean arrivals at SS spread from -28 to +51 ps around the register mean
+after routing, the latest register reached 462.3 ps at SS against the
+455 ps below, and the vote branch of lane 4 ran 52 ps after its decision
+branch, which left the decision loop 34.1 ps of its 45 ps reserve. The
+branch rules of the table answer that; their figures are in section 7.6.1.
 
 The clock gates are treated as sinks by the same rules. The tree builder
 puts them on a tree of their own, in clusters of up to 4 gates within
@@ -852,6 +868,16 @@ worst SRAM clock pin reads 43.1 ps at TT after routing. With the clock-gate
 rule, run S7b (``runs/closure.rst``, section 12) read the worst pins at TT
 on its final extraction as 33.5 ps (registers), 43.1 ps (SRAMs) and 35.4 ps
 (clock gates), against 84.8 ps for the worst gate in S6.
+
+With the balance of the gated branches, run S11 (``runs/closure.rst``,
+section 16) estimated the latest register at 440.7 ps at SS after the tree,
+on S10's placement, against 464.5 ps in S10, with the branches' means
+within -15.2 and +32.2 ps of the register mean (S10: -27.5 and +62.9 ps).
+Its routed database read 447.9 ps at SS by the own check's measure before
+the ECO round, and the decision loop kept +93.2 ps at its worst group
+after routing (S10: +34.1 ps). S11's final figures also carry a clock trim
+of its ECO round that has since been taken out, and are not those of the
+flow at HEAD.
 
 8 Floorplan
 ===========
@@ -1249,11 +1275,20 @@ their cones go to free sites beside the configuration copy's registers and
 the read-data flops, where their loads and leaves are.
 In the base revision, 0x040 and 0x044 read 0.
 
+The patched netlist lacks 13 flops of the base, which no output reads and
+which its synthesis drops: ``u_occlusion_check.stage6_threshold_sum[0]`` to
+``[4]`` and ``stage7_threshold[0]`` to ``[7]``. The compare of stage 8
+ignores the 8 low bits of the threshold, and the carries of its bits 0 to
+4 are zero. The revision removes them from the database and from their
+scan chain, so that its netlist is proved register by register against
+the patched netlist.
+
 The new flops join the scan chains of their domains. The 32 ``clk`` flops
-join chain 1, which grows from 679 to 711 flops, and the two ``aclk`` flops
-join chain 15, which grows from 285 to 287. The other fourteen chains keep
-their lengths, and the revision has 10,499 scan flops (run S6, scan shift
-check on the ECO 2 database).
+join chain 1, which grows from 680 to 712 flops, and the two ``aclk`` flops
+join chain 15, which grows from 285 to 287. The 13 removed flops leave
+chain 0, which falls from 679 to 666. The other thirteen chains keep their
+lengths, and the revision has 10,499 scan flops (trial of the edit on run
+S10's base database).
 
 10.3 Procedure
 --------------
@@ -1275,8 +1310,12 @@ rebuilt from it. The steps are the same for both changes.
    leaves without loads. ECO 2
    copies the fan-in cones of the registers whose function changed (new
    registers and the read-data registers of the AXI port) from the patched
-   netlist into the database, and sweeps the base gates that are left
-   without loads.
+   netlist into the database, removes the base flops that the patched
+   netlist lacks (each one's successor in its chain takes its scan input),
+   and sweeps the base gates that are left without loads. A register whose
+   base cone still reads a removed flop was proved equal to its cone in the
+   patched netlist with that flop's output free, so it does not depend on
+   it: those inputs get tie cells.
 3. New cells are placed on free sites beside their loads (for ECO 2, the
    configuration copy's registers and the read-data flops), with every other
    cell locked. No clock buffer is

@@ -71,6 +71,7 @@ S9e2   783a45c    sign-off    +16.7 ps    0           --          +6.5 ps   --  
 S10a   a06d93e    sign-off    +26.3 ps    0           -17.4 ps    -7.4 ps   0         0    --
 S10    f7e7b6c    sign-off    +26.3 ps    0           -17.4 ps    +6.8 ps   0         0    --
 S10e1  e6c186d    sign-off    +28.5 ps    0           --          +5.8 ps   --        0    --
+S11    aab0b20    sign-off    +13.6 ps    0           -5.6 ps     +3.9 ps   0         0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -165,3 +166,15 @@ the own check ``clock_tree`` fails in the same way (462.6 ps). ECO 2 was
 not built: its edit step stopped (``closure.rst``, section 15). The
 excerpts are ``excerpts_S10_snare_ofr.txt`` and
 ``excerpts_S10_snare_ofr_eco1.txt``.
+
+S11 lays out the base again from S10's placement (byte for byte the same),
+with the tree stage's gated-branch balance and insertion guard (9184724),
+the ECO round's clock trim (eb5a16b) and the hold stage's route of every
+net (aab0b20), in steps by hand at 12 threads (``closure.rst``, section 16;
+``eco_round.rst``, section 13); its GRT column is the global route after
+the tree. Its sign-off failed the ``clocks`` check alone: a port register
+of the window unit's stage branch 47.5 ps from the ``clk`` mean at SS,
+against 45.45 ps, which the round's clock trim caused; the own checks
+``clock_tree`` (a clock-gate pin at 77.0 ps at TT, also from the trim) and
+``flat_timing`` (-5.8 ps of hold at FF in shift mode) failed. The trim was
+taken out at f93bae8. The excerpts are ``excerpts_S11_snare_ofr.txt``.

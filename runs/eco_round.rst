@@ -361,3 +361,53 @@ stage's view went from -4.6 to +8.1 ps before routing.
 Not done: the round itself still loads both corners, so its hold repair of
 port paths works on the slow mean arrival. The ECO 2 repair session
 (``eco/eco2_repair.tcl``) loads both corners as well.
+
+13 Clock trim in the round, and the hold stage's route (run S11)
+=================================================================
+
+Run S11's base (``runs/closure.rst``, section 16) came to the round with
+its latest ``clk`` register at 447.9 ps at SS by the own clock-tree
+check's measure (late arrival with the SDC's derates), on the first
+route's extraction. The round now starts with a clock trim (d4eb565, a
+section of ``eco.tcl`` since eb5a16b so that the stage's stamp covers it):
+each clock gate of ``clk`` whose latest register at SS arrives after
+445 ps moves its clock pin up its chain of tree buffers, within 50 um, to
+the nearest net that brings that register to 445 ps or below. On S10's
+routed database and extraction a trial moved 10 gates one tree buffer up
+each and took the latest register from 462.1 to 444.7 ps (the own check
+had read 462.3 ps there).
+
+In S11 it moved two gates:
+
+===============================================  ==========  ==============
+Gate                                             Latest      Expected after
+===============================================  ==========  ==============
+``g_lane[3].u_median_lane.u_gate_window.u_icg``  446.4 ps    393.2 ps
+``u_window_unit.u_gate_stage.u_icg``             447.9 ps    417.0 ps
+===============================================  ==========  ==============
+
+Both moves were too coarse. The nearest upstream net of lane 3's window
+gate lies one leaf buffer up, 53 ps earlier, for a branch of 904 registers
+that was 1.5 ps over the target. The window unit's stage gate (961
+registers) left the delay buffer that the tree stage had given it as an
+early branch. The round then found 993 hold endpoints and added 807 hold
+buffers (828 cells in all, 2,575 s, one routing attempt, 0 router
+violations), against 393 in S10. The hold stage after it, with the fast
+corner alone, found 38 endpoints below 0 (worst -18.4 ps) and added 403
+buffers. And the stage branch's scan-chain head,
+``u_window_unit.stage_window[951]``, ended 47.5 ps before the register
+mean at SS, over the 45.45 ps that sign-off allows a port register: the
+base's only sign-off failure in S11. The trim judges a branch by its
+latest register alone and takes the first net that reaches the target,
+however far below it lands; neither the branch's mean nor its port
+registers limit a move. This is not yet mended (README, What is open).
+
+The hold stage routed only the nets of its new cells (section 12). In S11
+that incremental route (403 buffers, 804 nets) stopped in its third pass
+with DRT-1231 on the scan-enable pin of ``u_config_copy.cfg_width_m1[1]``,
+a flop whose nets it had not touched. A retry with that cell's nets routed
+again (67797ba, as ``eco_route.tcl`` does) ended, but left 15 of its 744
+markers on the changed nets, which fails the stage. Since aab0b20 the
+stage routes every signal net again from its guides in the round's
+sessions, which must end with no router violation: in S11 that took one
+attempt, 0 violations and 2,698 s for the whole stage.

@@ -2,48 +2,42 @@
 
 Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros. From release 1.1 on, the base carries 57 groups of spare cells for metal-only fixes.
 
-![Routed base of run S10: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
+![Routed base of run S11: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
 
-## State at HEAD: run S10 (not a release)
+## State at HEAD: runs S10 and S11 (not a release)
 
-Release 1.1 (below) is the last release. Since then the RTL has changed once, to mend the AXI reset rule, and the design at HEAD has not been signed off as a whole: the base and ECO 1 pass `signoff` (SIGNOFF PASS) but each fails the own `clock_tree` check, and ECO 2 has not been built on the mended base (see below).
+Release 1.1 (below) is the last release. Since then the RTL has changed once, to mend the AXI reset rule, and the design at HEAD has not been signed off as a whole. The last base layout, run S11, fails sign-off on one clock check, which a flow step of that run caused and which HEAD no longer has; the base must be laid out again from the ECO round on, and both revisions then built from it (see *What is open*).
 
 **The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The eco patches apply to the mended base with line offsets only. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone.
 
-**[frozen] exceptions.** ECO 2's table names the read-data flops of bits 14 and 15 alone (`u_axi_regs.s_axi_rdata[14]`, `[15]`), in place of all 32 read-data flops. ECO 1's table names its 36 removed cells one by one (33 tie cells and 3 buffers of S10's base), in place of patterns that matched every placer buffer and tie cell of the vote sums. The check takes brackets in a name literally: on S10's ECO 1 layout, `signoff run --only frozen` passed 7 of 7 items with plain brackets, and with `[[]` for each `[` 33 of the 36 names matched nothing.
+**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...): on a database patched by ECO 2's edit from S10's base, without routing, `signoff run --only frozen` failed with the names cut before `$` (15 changes, 15 names matching none) and passed 6 of 6 items with the full names. ECO 1's table names its 36 removed cells one by one (33 tie cells and 3 buffers of S10's base); the check takes brackets literally, and on S10's ECO 1 layout it passed 7 of 7 items with plain brackets.
 
-**Run S10.** The layout ran in a clean clone (`THREADS=12`), started at 08:58:49 at a06d93e, in steps by hand rather than one `make signoff`, since the base's first sign-off found a hold miss that the flow now repairs:
+**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit now removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing: 577 cells added (34 flops, 535 cone gates, 8 tie cells), 262 removed, all 16 chains whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). ECO 2 has not been laid out on a mended base.
 
-1. Base to GDS at a06d93e (synthesis 08:58, ECO round 2,761 s, 1 attempt, 0 router violations; GDS at 10:57). Sign-off (at 67213cb, whose changes are bench, documents and ECO 2's table): SIGNOFF FAIL on one hold endpoint, `scan_in[6]` to the SI pin of `g_lane[0].u_median_lane.weights[147]`, -7.4 ps at FF, -5.6 ps at SS and -3.2 ps at TT, in both modes; every other check passed.
-2. The cause: the ECO round repairs on the first route's extraction and then routes every net again, and it loads both corners in one session, where the port budgets at FF count from the slow corner's mean arrival (229.2 ps of input delay for this path instead of 207.8 ps), so the round saw +16.8 ps where a fast-only session sees -4.6 ps. A new stage after the round (`flow/scripts/hold_repair.tcl`, f7e7b6c) loads the fast corner alone, repairs hold below 8 ps with every other cell locked, and routes only the changed nets (`runs/eco_round.rst`, section 12). On S10's round it added 6 buffers and routed 12 nets in 1,640 s; the router's 715 markers are those that every routed database of this flow holds, none on a changed net.
-3. Base again from that stage at f7e7b6c (GDS at 12:29), and sign-off with `--record`: **SIGNOFF PASS, 27 checks passed**. Own checks: **FAIL** on `clock_tree` alone (below).
+**The clock tree (S10, S11).** S10's base passed sign-off but missed the specification's `clk` insertion delay at SS (462.3 ps against 455 ps, own check) and the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps): the tree builder had balanced the gated branches coarsely (branch means -28 to +51 ps around the register mean). The tree stage now brings each gated branch of `clk` to the register mean, moving late gates up their buffer chain and giving early gates a delay buffer, and stops if its latest register at SS is later than 450 ps (9184724, specification 7.6). The hold stage after the ECO round now routes every net from its guides (aab0b20), since its incremental route stopped on DRT-1231 and left markers on changed nets in S11.
 
-| Figure (S10 base, sign-off unless an own check is named) | Limit | `snare_ofr` |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed |
-| Own checks | PASS | FAIL: `clock_tree`, insertion delay of `clk` at SS 462.3 ps (target 455 ps, specification section 7.6); floorplan, four-state, scan shift and flat timing pass |
-| Setup at SS / TT / FF (func) | >= 0 | +26.3 / +160.4 / +225.8 ps |
-| Hold at SS / TT / FF, both modes | >= 0 | +18.2 / +16.6 / +6.8 ps |
-| Shift mode (10 ns), setup at SS | >= 0 | +585.5 ps |
-| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 33.9, 43.4, 29.1 ps |
-| Port registers from the mean, SS | <= 45.5 ps (`clk`), 90.9 ps (`aclk`) | 44.5 ps, 14.9 ps |
-| Insertion delay, latest sink, SS (own check) | <= 455 ps | **462.3 ps** (`clk`; 987 sinks above 440 ps, the window unit's index branch behind five delay buffers of the tree builder), 424.4 ps (`aclk`) |
-| Mean arrivals of `clk` and `aclk`, SS (own check) | <= 30 ps apart | 16.4 ps |
-| Flat timing, every corner and mode (own check) | >= 0 | setup +6.3, hold +2.2 ps (shift, FF) |
-| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | **+34.1 ps** in `g_lane[4].u_median_lane.u_engine_u`; the other 20 groups +77.6 ps or more |
-| Router markers after the ECO round / the hold stage | 0 / none on a changed net | 0 / 715, none on a changed net |
-| Static IR drop per rail | <= 2% | 1.26% (8.83 mV) VDD, 1.23% VSS |
-| DRC, LVS, routing | clean | DRC deck pass, LVS pass, 0 routing violations |
-| Placed cells; SLVT share (own check) | <= 35% | 64,604 with 1,140 spares; 14.3% |
-| Bench, coverage, mutants (sign-off bars) | pass | pass: 12 runs, lines 100%, branches 98.1%, mutants 96.7% and 95.0% |
-| Power at the workload, TT | (reported) | 56.58 mW |
+**Run S11** (`runs/closure.rst`, section 16) laid out the base at 12 threads from S10's placement (byte for byte the same) with the new tree stage, and with a clock trim in the ECO round (d4eb565, eb5a16b) that moved two gated branches 53 and 31 ps earlier on the routed extraction. The trim caused all three of S11's misses below and was taken out again (f93bae8), so S11's base is not what HEAD builds from the ECO round on. Before the round, S11's latest register read 447.9 ps at SS by the own check's measure.
 
-The late sinks come from S10's clock tree, not from the hold stage, which adds no clock cell: the flow's report at global route already gave a latest `clk` arrival of 481.3 ps at SS. Where the loop group lost its reserve was not looked at. Neither miss was treated in this run. **Revisions in S10.**
+| Figure (base, sign-off unless an own check is named) | Limit | S10 | S11 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | **SIGNOFF FAIL**, 27 passed; `clocks`: port register `u_window_unit.stage_window[951]` 47.5 ps from the `clk` mean at SS |
+| Own checks | PASS | FAIL: `clock_tree` (insertion) | **FAIL**: `clock_tree` (clock-gate pin slew at TT 77.0 ps on `g_lane[3].u_median_lane.u_gate_window.u_icg`), `flat_timing` (shift, FF hold -5.8 ps, `scan_in[14]` to `g_lane[4].u_median_lane.weights[78]`); floorplan, four-state and scan shift pass |
+| Insertion delay, latest sink, SS (own check) | <= 455 ps | 462.3 ps | 453.6 ps |
+| Port registers from the mean, SS, `clk` | <= 45.45 ps | 44.5 ps | **47.5 ps** |
+| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +34.1 ps | +93.2 ps, 0 of 21 groups below |
+| Setup at SS / TT / FF (func) | >= 0 | +26.3 / +160.4 / +225.8 ps | +13.6 / +141.3 / +207.5 ps |
+| Hold at SS / TT / FF, both modes | >= 0 | +18.2 / +16.6 / +6.8 ps | +17.8 / +14.2 / +3.9 ps |
+| Clock-pin slew at TT, registers (sign-off) | <= 60 ps | 33.9 ps | 32.1 ps |
+| Hold buffers added: ECO round / hold stage | (reported) | 393 / 6 | 807 / 403 |
+| Router violations: ECO round / hold stage | 0 | 0 / 715 markers, none on a changed net | 0 / 0 (every net routed again) |
+| Static IR drop, VDD; power at TT | <= 2%; (reported) | 1.26%; 56.58 mW | 1.26%; 56.53 mW |
+| DRC, LVS, routing | clean | pass | pass |
+| Placed cells; SLVT share | <= 35% | 64,604; 14.3% | 64,998; 14.3% |
+| Bench, coverage, mutants | pass | pass, mutants 96.7% and 95.0% | pass, mutants 96.7% and 95.0% |
 
-- `snare_ofr_eco1` (at e6c186d, with its named [frozen] table, from S10's base): **SIGNOFF PASS, 28 checks passed**, [frozen] 7 of 7 items (36 cells removed, all named); own checks **FAIL** on `clock_tree` alone (`clk` insertion 462.6 ps at SS, the base's tree); flat timing (setup +5.7, hold +1.6 ps), four-state, scan shift, ECO budget (0 added or moved, 36 removed against 63,464 cells) and supply comparison pass. Setup at SS / TT / FF +28.5 / +159.6 / +225.3 ps; hold at SS / TT / FF +19.7 / +16.3 / +5.8 ps; mutants 96.7% and 95.0%. Excerpts: `runs/excerpts_S10_snare_ofr_eco1.txt`.
-- `snare_ofr_eco2`: **not built**. Its layout stopped at the edit step: the ECO 2 synthesis of the mended RTL has no flops for `u_occlusion_check.stage6_threshold_sum[0]` to `[4]`, which the base's synthesis keeps, and the cone copy (`eco/cone_patch.py`) requires every base register in the revision's netlist. The patcher names the first 10 missing endpoints only; the ECO 2 netlist also lacks 8 low flops of `stage7_threshold` (33 against 41). Neither the cause in synthesis nor a mend was looked into, so ECO 2's narrowed [frozen] table has not run either.
+S11's sign-off ran with `--record`; since it failed, its rows were not kept in `runs/signoff.csv`, which holds S10's rows for the base and ECO 1 and S9's for ECO 2. Excerpts: `runs/excerpts_S11_snare_ofr.txt` and `runs/excerpts_S10_*.txt`. The routed picture above and `runs/snare_ofr_congestion.png` are S11's base.
 
-`make release` was not run, and `runs/signoff.csv` holds S10's rows for the base and ECO 1 and S9's for ECO 2.
+**Revisions.** ECO 1 on S10's base passed sign-off (28 checks, [frozen] 7 of 7) and failed only the own `clock_tree` check, on the base's insertion delay. ECO1_S11_PLACEHOLDER ECO 2 has not been laid out on a mended base. `make release` has not been run since release 1.1.
 
 ## Release 1.1
 
@@ -93,7 +87,7 @@ Release 1.1 is commit 1015ed1, declared from run S9. Its design and flow files a
 | Utilization of the core less keep-out, with macros (floorplan check) | (reported) | 49.34% with spares, 48.93% without | -- | -- |
 | Power at the workload, TT | (reported) | 56.44 mW | 56.44 mW | 56.45 mW |
 
-S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, `runs/snare_ofr_routed.png`, `runs/snare_ofr_congestion.png` and `runs/snare_ofr_eco1_routed.png` are S10's, and `runs/snare_ofr_eco2_routed.png` is still S9's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
+S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, `runs/snare_ofr_routed.png` and `runs/snare_ofr_congestion.png` are S11's, `runs/snare_ofr_eco1_routed.png` is S10's, and `runs/snare_ofr_eco2_routed.png` is still S9's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
 
 ## Release 1.0
 
@@ -161,10 +155,12 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **Design at HEAD not signed off as a whole (run S10)**: the base and ECO 1 pass sign-off but miss the specification's `clk` insertion delay at SS (462.3 and 462.6 ps against 455 ps; own check `clock_tree` fails), and the base misses the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps in one group). ECO 2 is not built on the mended base (its synthesis drops five base registers that the cone copy needs). Release 1.1 does not have the AXI reset mend.
-- **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone; the other sessions were not changed.
-- **Hold stage and the router's markers**: the stage's incremental route reports the 715 markers that every routed database of this flow holds and runs three passes over them; it judges only the markers on the nets it changed.
-- **ECO 1's named exceptions** hold the names of S10's base at 12 threads. A layout at another thread count names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log and a comparison of the two databases.
+- **Design at HEAD not signed off as a whole**: S11's base fails sign-off's `clocks` check (port register 47.5 ps from the `clk` mean at SS, against 45.45 ps) and the own `clock_tree` (a clock-gate pin at 77.0 ps at TT) and `flat_timing` (-5.8 ps of hold at FF in shift mode) checks, all from the clock trim that S11's ECO round ran and that HEAD no longer has (f93bae8). The base has to be laid out again from the ECO round on (in a build folder that holds S11's stages, `make THREADS=12 finish gds loop-report` reruns the round, the hold stage and finish; from an empty `build/`, `make signoff THREADS=12` builds everything), then ECO 1 and ECO 2 built from it, all three signed off with `--record`, and `make release` run. Release 1.1 does not have the AXI reset mend.
+- **Insertion delay margin**: without a trim, S11's routed base read 447.9 ps at SS before the round, against 455 ps; the round and hold stage reroute every net and can move it by a few ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11), not the own check's derated figure, so it cannot see a miss of a few ps after routing. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
+- **ECO 2 on the mended base**: the edit with removed flops and ties was tried on S10's base without routing (`--only equiv,structure,frozen` passed); its layout, repair round and sign-off have not run.
+- **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed.
+- **Hold stage cost**: since aab0b20 the hold stage routes every net again from its guides, a full detailed route (2,698 s for the stage in S11) even for a few buffers. Its incremental route had stopped on DRT-1231 and left markers on changed nets in S11.
+- **ECO 1's named exceptions** hold the names of S10's base, which S11's ECO 1 session removed again, the same 36 cells: both bases share their placement and tree stage up to the tie cells. A layout at another thread count or with another placement names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log.
 - **DRT-1231**: its cause inside the router is not known. The base's round and each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's and S9's rounds and revisions, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S9, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
 - **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
 - **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach (113 cells in the channels, up to 88 um from a spare). The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
