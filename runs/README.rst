@@ -72,6 +72,7 @@ S10a   a06d93e    sign-off    +26.3 ps    0           -17.4 ps    -7.4 ps   0   
 S10    f7e7b6c    sign-off    +26.3 ps    0           -17.4 ps    +6.8 ps   0         0    --
 S10e1  e6c186d    sign-off    +28.5 ps    0           --          +5.8 ps   --        0    --
 S11    aab0b20    sign-off    +13.6 ps    0           -5.6 ps     +3.9 ps   0         0    --
+S11e1  aab0b20    sign-off    +15.3 ps    0           --          +3.5 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -177,4 +178,8 @@ of the window unit's stage branch 47.5 ps from the ``clk`` mean at SS,
 against 45.45 ps, which the round's clock trim caused; the own checks
 ``clock_tree`` (a clock-gate pin at 77.0 ps at TT, also from the trim) and
 ``flat_timing`` (-5.8 ps of hold at FF in shift mode) failed. The trim was
-taken out at f93bae8. The excerpts are ``excerpts_S11_snare_ofr.txt``.
+taken out at f93bae8. S11e1 is ECO 1 on that base, signed off without
+``--record``: it failed the same ``clocks`` item (47.7 ps) and passed its
+[frozen] table (7 of 7, the same 36 cells as on S10's base) and every other
+check. The excerpts are ``excerpts_S11_snare_ofr.txt`` and
+``excerpts_S11_snare_ofr_eco1.txt``.

@@ -37,7 +37,7 @@ Release 1.1 (below) is the last release. Since then the RTL has changed once, to
 
 S11's sign-off ran with `--record`; since it failed, its rows were not kept in `runs/signoff.csv`, which holds S10's rows for the base and ECO 1 and S9's for ECO 2. Excerpts: `runs/excerpts_S11_snare_ofr.txt` and `runs/excerpts_S10_*.txt`. The routed picture above and `runs/snare_ofr_congestion.png` are S11's base.
 
-**Revisions.** ECO 1 on S10's base passed sign-off (28 checks, [frozen] 7 of 7) and failed only the own `clock_tree` check, on the base's insertion delay. ECO1_S11_PLACEHOLDER ECO 2 has not been laid out on a mended base. `make release` has not been run since release 1.1.
+**Revisions.** ECO 1 on S10's base passed sign-off (28 checks, [frozen] 7 of 7) and failed only the own `clock_tree` check, on the base's insertion delay. ECO 1 on S11's base (session at aab0b20, sign-off without `--record`): SIGNOFF FAIL, 29 passed, on the base's `clocks` failure alone (47.7 ps); [frozen] 7 of 7 items, the same 36 cells removed and named; own checks fail `clock_tree` (the base's gate pin) and `flat_timing` (-7.3 ps of hold at FF in shift mode), and pass the ECO budget (0 added or moved, 36 removed against 63,858 cells), supply comparison, four-state and scan shift; setup at SS +15.3 ps, hold at FF +3.5 ps, decision loop +96.6 ps (excerpts: `runs/excerpts_S11_snare_ofr_eco1.txt`). ECO 2 has not been laid out on a mended base. `make release` has not been run since release 1.1.
 
 ## Release 1.1
 
