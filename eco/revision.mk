@@ -107,6 +107,16 @@ $(ECO_DIRS:%=%/reports/decision_loop.rpt): $(ROOT)/build/$(DESIGN)_%/reports/dec
 	mv $@.tmp $@
 	cat $@
 
+# ---------------------------------------------------------------- AXI reset
+# The base's report of the delay from aresetn to both response valids
+# (flow/backend.mk, corner_report), on the revision's extraction
+.PHONY: $(ECO_REVISIONS:%=%-reset-valid-report)
+$(ECO_REVISIONS:%=%-reset-valid-report): %-reset-valid-report: $(ROOT)/build/$(DESIGN)_%/reports/reset_valids.rpt
+
+$(ECO_DIRS:%=%/reports/reset_valids.rpt): $(ROOT)/build/$(DESIGN)_%/reports/reset_valids.rpt: \
+        $(ROOT)/build/$(DESIGN)_%/6_final.odb flow/scripts/report_reset_valids.tcl
+	$(call corner_report,$(ECO_DIR),flow/scripts/report_reset_valids.tcl,slow typical fast,RESET_VALID,2 of 2)
+
 # ---------------------------------------------------------------- own checks
 # The base's own checks on the revision's files, the four-state run on its
 # patched RTL, and the two checks of the change itself: the 1% budget of

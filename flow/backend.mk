@@ -3,7 +3,7 @@
 # Clock trees, routing, finish, GDS and hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco hold-repair finish gds views loop-report crossing-report
+.PHONY: cts route eco hold-repair finish gds views loop-report crossing-report reset-valid-report
 
 # ---------------------------------------------------------------- corners
 # The platform's WC and BC Liberty lists in the three Vt flavours; the SRAM
@@ -222,23 +222,40 @@ $(VIEWS)/$(VIEW_NAME).gds: $(VIEW_BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# ---------------------------------------------------------------- domain crossings
+# ---------------------------------------------------------------- reports by corner
+# A report on a final database and its extraction, one openroad session a
+# corner: build folder, script, corners, the tag of its lines and what the
+# tag's closing line must say after the corner. A corner whose log lacks that
+# line fails the report
+define corner_report
+mkdir -p $(dir $@)
+rm -f $@.tmp
+for corner in $3; do \
+    cd $(ROOT) && PROJECT_ROOT=$(ROOT) CHECK_ODB=$1/6_final.odb CHECK_SPEF=$1/6_final_$$corner.spef \
+        CHECK_MODE=func CHECK_CORNER=$$corner openroad -exit -no_splash -threads $(THREADS) \
+        $2 > $@.$$corner.log 2>&1; \
+    grep -q "^$4 $$corner $5" $@.$$corner.log || { tail -5 $@.$$corner.log; exit 1; }; \
+    grep '^$4' $@.$$corner.log >> $@.tmp; \
+done
+mv $@.tmp $@
+cat $@
+endef
+
 # Slack of the paths between clk and aclk at SS and FF on the final
 # extraction, the phase error between the clock ports that the block absorbs
 crossing-report: $(BUILD)/reports/crossing.rpt
 
 $(BUILD)/reports/crossing.rpt: $(BUILD)/6_final.odb flow/scripts/report_crossing.tcl
-	mkdir -p $(dir $@)
-	rm -f $@.tmp
-	for corner in slow fast; do \
-	    cd $(ROOT) && PROJECT_ROOT=$(ROOT) CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_$$corner.spef \
-	        CHECK_MODE=func CHECK_CORNER=$$corner openroad -exit -no_splash -threads $(THREADS) \
-	        flow/scripts/report_crossing.tcl > $@.$$corner.log 2>&1; \
-	    grep -q "^CROSSING $$corner 4 of 4" $@.$$corner.log || { tail -5 $@.$$corner.log; exit 1; }; \
-	    grep '^CROSSING' $@.$$corner.log >> $@.tmp; \
-	done
-	mv $@.tmp $@
-	cat $@
+	$(call corner_report,$(BUILD),flow/scripts/report_crossing.tcl,slow fast,CROSSING,4 of 4)
+
+# Delay from aresetn to both AXI response valids through the synchronizer's
+# asynchronous clear, at SS, TT and FF on the final extraction, which
+# sign-off does not time (interface 8.1); eco/revision.mk gives the same
+# report of each revision
+reset-valid-report: $(BUILD)/reports/reset_valids.rpt
+
+$(BUILD)/reports/reset_valids.rpt: $(BUILD)/6_final.odb flow/scripts/report_reset_valids.tcl
+	$(call corner_report,$(BUILD),flow/scripts/report_reset_valids.tcl,slow typical fast,RESET_VALID,2 of 2)
 
 # ---------------------------------------------------------------- decision loop
 # Setup slack of every engine's decision loop at SS on the final extraction,

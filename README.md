@@ -202,6 +202,7 @@ The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is sign
 | `make cts route eco hold-repair finish gds` | clock trees, global and detailed routing, the ECO round, the hold repair of its rerouted database, finish (fill, netlist, SPEF, routed picture, congestion map and report) and GDS |
 | `make loop-report`, `make eco1-loop-report` | setup slack of every engine's decision loop at SS on the final extraction, for the base or a revision |
 | `make crossing-report` | slack of the paths between `clk` and `aclk` at SS and FF on the base's final extraction |
+| `make reset-valid-report`, `make eco1-reset-valid-report` | delay from `aresetn` to `s_axi_bvalid` and `s_axi_rvalid` at SS, TT and FF through the AXI reset synchronizer's clear, on the final extraction of the base or a revision (sign-off does not time that path) |
 | `make eco1-rtl eco2-rtl`, `make eco1-synth eco2-synth` | the patched RTL copies and their synthesis under `build/` |
 | `make eco1-layout eco2-layout` | a revision made on the base's final database, to GDS |
 | `make eco1-signoff eco2-signoff` | a revision's `signoff` run and its own checks |
