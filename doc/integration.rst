@@ -199,8 +199,9 @@ Reset          Domain  Minimum length     Condition
 domain as a level, where it cancels a pending START. The delay from each
 reset port to its synchronizer is bounded at 600 ps in both modes, counted
 without clock latency. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall with
-``aresetn`` through the AXI synchronizer's asynchronous clear (246.6 ps at
-SS on run S10's base); no constraint times that path. No hold or removal check applies to the reset ports,
+``aresetn`` through the AXI synchronizer's asynchronous clear (250.9 ps at
+SS on run S12's base, ``make reset-valid-report``); no constraint times that
+path. No hold or removal check applies to the reset ports,
 so the top needs no timing of its own on them. The latencies of each reset at
 the ports are given in *Snare-OFR interface*, section 8.1.
 

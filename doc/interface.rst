@@ -577,7 +577,7 @@ the change at the pin, and the first edge after the change is edge 1.
 =====================================================  ========================
 Event                                                  Edge
 =====================================================  ========================
-``aresetn`` falls: ``s_axi_bvalid`` and               Within 250 ps of the
+``aresetn`` falls: ``s_axi_bvalid`` and               Within 300 ps of the
 ``s_axi_rvalid`` low                                   fall, while ``aresetn``
                                                        is low
 AXI reset copies assert                                3rd ``aclk`` edge
@@ -599,9 +599,10 @@ accepted
 These latencies were measured on the RTL, and the testbench's reset watch
 checks the port figures in every run that applies a reset. The fall of the
 two valids is asynchronous, through the clear of the AXI synchronizer's
-flop and two gates: 246.6 ps from ``aresetn`` to ``s_axi_rvalid`` at SS on
-run S10's base, timed with OpenSTA's clear-to-output arcs enabled, which
-sign-off does not time. A master may hold a
+flop, two gates and the output buffer. ``make reset-valid-report`` times it
+with OpenSTA's clear-to-output arcs enabled, which sign-off leaves disabled:
+on run S12's base, 250.9 ps from ``aresetn`` to ``s_axi_rvalid`` and
+232.5 ps to ``s_axi_bvalid`` at SS, 128.6 and 119.3 ps at FF. A master may hold a
 valid high across the release of ``aresetn``, and the transfer is then
 accepted on the 7th ``aclk`` edge.
 

@@ -515,7 +515,7 @@ is active, its ports accept nothing. ``flow_ready`` and ``out_valid`` are low
 during the core reset, and every ``s_axi_*ready`` is low during the AXI
 reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are also masked by the output of
 the AXI domain's ``reset_sync``, which falls with ``aresetn``, so both fall
-within 250 ps of ``aresetn`` and stay low while it is low, as the AXI reset
+within 300 ps of ``aresetn`` and stay low while it is low, as the AXI reset
 rule asks (*Snare-OFR interface*, section 8.1).
 
 6.3 Reset lengths

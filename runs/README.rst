@@ -73,6 +73,7 @@ S10    f7e7b6c    sign-off    +26.3 ps    0           -17.4 ps    +6.8 ps   0   
 S10e1  e6c186d    sign-off    +28.5 ps    0           --          +5.8 ps   --        0    --
 S11    aab0b20    sign-off    +13.6 ps    0           -5.6 ps     +3.9 ps   0         0    --
 S11e1  aab0b20    sign-off    +15.3 ps    0           --          +3.5 ps   --        0    --
+S12    23a8fcc    sign-off    +20.5 ps    0           -5.6 ps     +9.0 ps   0         0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -183,3 +184,10 @@ taken out at f93bae8. S11e1 is ECO 1 on that base, signed off without
 [frozen] table (7 of 7, the same 36 cells as on S10's base) and every other
 check. The excerpts are ``excerpts_S11_snare_ofr.txt`` and
 ``excerpts_S11_snare_ofr_eco1.txt``.
+
+S12 lays out the base with the AXI reset mend, the tree stage of S11 and
+the ECO round of S10 (no clock trim), then both revisions from it, from an
+empty ``build/`` at 23a8fcc, at 12 threads, in steps by hand
+(``closure.rst``, section 17); its GRT column is the global route after the
+tree. The base passed sign-off (28 checks) and every own check. The
+excerpts are ``excerpts_S12_snare_ofr.txt``.

@@ -1,18 +1,18 @@
 name,figure,value
 snare_ofr,bench_cycles_per_vector,6.4
-snare_ofr,cell_area_um2,9507.69
+snare_ofr,cell_area_um2,9458.7
 snare_ofr,core_area_um2,37086
 snare_ofr,die_area_um2,37940.1
 snare_ofr,excepted_endpoints,16
 snare_ofr,exceptions,6
-snare_ofr,hold_slack_ns,0.006814
+snare_ofr,hold_slack_ns,0.008986
 snare_ofr,max_delays_ns,0.6
 snare_ofr,period_ns,0.909
-snare_ofr,power_mw,56.584
-snare_ofr,setup_slack_ns,0.026329
+snare_ofr,power_mw,56.5033
+snare_ofr,setup_slack_ns,0.020459
 snare_ofr,synth_cells,50581
 snare_ofr,timed_endpoints,43640
-snare_ofr,wire_length_um,506007
+snare_ofr,wire_length_um,503650
 snare_ofr_eco1,bench_cycles_per_vector,6.4
 snare_ofr_eco1,cell_area_um2,9506.03
 snare_ofr_eco1,core_area_um2,37086
