@@ -74,6 +74,7 @@ S10e1  e6c186d    sign-off    +28.5 ps    0           --          +5.8 ps   --  
 S11    aab0b20    sign-off    +13.6 ps    0           -5.6 ps     +3.9 ps   0         0    --
 S11e1  aab0b20    sign-off    +15.3 ps    0           --          +3.5 ps   --        0    --
 S12    23a8fcc    sign-off    +20.5 ps    0           -5.6 ps     +9.0 ps   0         0    --
+S12e1  23a8fcc    sign-off    +21.0 ps    0           --          +8.9 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -189,5 +190,9 @@ S12 lays out the base with the AXI reset mend, the tree stage of S11 and
 the ECO round of S10 (no clock trim), then both revisions from it, from an
 empty ``build/`` at 23a8fcc, at 12 threads, in steps by hand
 (``closure.rst``, section 17); its GRT column is the global route after the
-tree. The base passed sign-off (28 checks) and every own check. The
-excerpts are ``excerpts_S12_snare_ofr.txt``.
+tree. The base passed sign-off (28 checks) and every own check. S12e1 is
+ECO 1 on that base: SIGNOFF PASS (29 checks, [frozen] 7 of 7 with its 36
+named cells) and every own check. ECO 2's layout on that base had not
+ended when these records were written, and it has no S12 row. The
+excerpts are ``excerpts_S12_snare_ofr.txt`` and
+``excerpts_S12_snare_ofr_eco1.txt``.

@@ -2,42 +2,49 @@
 
 Snare-OFR is the optical-flow occlusion check and weighted-median refinement block of an ADAS vision SoC. It takes the backward and forward flow of one flow engine as 72-bit beats, marks each forward vector occluded when its round trip through the backward flow fails a programmable test, and replaces every vector by the weighted median of its 5x5 neighbourhood. It is one flat ASAP7 block, `snare_ofr`, with a 1.1 GHz core clock, a 550 MHz AXI4-Lite port, five median lanes and nine SRAM macros. From release 1.1 on, the base carries 57 groups of spare cells for metal-only fixes.
 
-![Routed base of run S11: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
+![Routed base of run S12: cell density, SRAMs, keep-out, channels, spare groups and pins](runs/snare_ofr_routed.png)
 
-## State at HEAD: runs S10 and S11 (not a release)
+## State at HEAD: run S12
 
-Release 1.1 (below) is the last release. Since then the RTL has changed once, to mend the AXI reset rule, and the design at HEAD has not been signed off as a whole. The last base layout, run S11, fails sign-off on one clock check, which a flow step of that run caused and which HEAD no longer has; the base must be laid out again from the ECO round on, and both revisions then built from it (see *What is open*).
+Run S12 lays out the design at HEAD, with the AXI reset mend, from an empty `build/` at 23a8fcc (fbae215 adds the reset-valid report and gives the crossing report a shared rule, which no layout stage reads; later commits add records): the base, then both revisions from the base's final database, each signed off by `signoff` with `--record` and judged by the project's own checks at the locked limits. The base and ECO 1 are signed off: SIGNOFF PASS and every own check passes for `snare_ofr` and `snare_ofr_eco1`. ECO 2 (`snare_ofr_eco2`) is not: its layout on S12's base had not ended when these records were written, so it has no sign-off on the mended base (see *What is open*; its last sign-off is S9's, in release 1.1, without the mend). Release 1.1 (below) is the last release; S12 was run in steps by hand in one checkout, not as one `make signoff` in a clean clone, and `make release` has not been run on S12; no release is declared.
 
-**The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The eco patches apply to the mended base with line offsets only. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone.
+**The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The ECO patches apply to the mended base with line offsets only. The fall is asynchronous and sign-off does not time it: `make reset-valid-report` times it with OpenSTA's clear-to-output arcs, which read 250.9 ps to `s_axi_rvalid` and 232.5 ps to `s_axi_bvalid` at SS on S12's base (248.8 and 232.1 ps on ECO 1), within the 300 ps that interface 8.1 gives. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone. No ECO or metal change was made for it: the base and both revisions were laid out again, so no script or patch of such a change exists.
 
-**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...): on a database patched by ECO 2's edit from S10's base, without routing, `signoff run --only frozen` failed with the names cut before `$` (15 changes, 15 names matching none) and passed 6 of 6 items with the full names. ECO 1's table names its 36 removed cells one by one (33 tie cells and 3 buffers of S10's base); the check takes brackets literally, and on S10's ECO 1 layout it passed 7 of 7 items with plain brackets.
+**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...); ECO 1's names its 36 removed cells one by one (33 tie cells and 3 buffers). The check takes brackets literally. On S12's ECO 1, sign-off's `frozen` check passed 7 of 7 items: the 36 cells that the revision session removed are exactly the 36 names, and no name matches nothing. ECO 2's table has not been judged on a routed revision (see *ECO 2 on the mended base*).
 
-**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit now removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing: 577 cells added (34 flops, 535 cone gates, 8 tie cells), 262 removed, all 16 chains whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). ECO 2 has not been laid out on a mended base.
+**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing, the edit added 577 cells (34 flops, 535 cone gates, 8 tie cells) and removed 262, all 16 chains stayed whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). On S12's base the session added 577 cells and removed 248 (0.918% of the base's 62,833 cells without spares, against 1%) and routed with 0 violations in one attempt; its repair session, sign-off and own checks had not ended when these records were written.
 
-**The clock tree (S10, S11).** S10's base passed sign-off but missed the specification's `clk` insertion delay at SS (462.3 ps against 455 ps, own check) and the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps): the tree builder had balanced the gated branches coarsely (branch means -28 to +51 ps around the register mean). The tree stage now brings each gated branch of `clk` to the register mean, moving late gates up their buffer chain and giving early gates a delay buffer, and stops if its latest register at SS is later than 450 ps (9184724, specification 7.6). The hold stage after the ECO round now routes every net from its guides (aab0b20), since its incremental route stopped on DRT-1231 and left markers on changed nets in S11.
+**The clock tree.** S10's base (`runs/closure.rst`, section 15) passed sign-off but missed the `clk` insertion delay at SS (462.3 ps against 455 ps, own check) and the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps): the tree builder had balanced the gated branches coarsely. The tree stage now brings each gated branch of `clk` to the register mean, moving late gates up their buffer chain and giving early gates a delay buffer, and stops if its latest register at SS is later than 450 ps by the flow's estimate (9184724, specification 7.6). S11 (section 16) added a clock trim to the ECO round, which broke the port-register skew and a gate's clock slew and was taken out again (f93bae8). In S12 the latest register reads 447.6 ps at SS and the loop reserve +98.4 ps on the base.
 
-**Run S11** (`runs/closure.rst`, section 16) laid out the base at 12 threads from S10's placement (byte for byte the same) with the new tree stage, and with a clock trim in the ECO round (d4eb565, eb5a16b) that moved two gated branches 53 and 31 ps earlier on the routed extraction. The trim caused all three of S11's misses below and was taken out again (f93bae8), so S11's base is not what HEAD builds from the ECO round on. Before the round, S11's latest register read 447.9 ps at SS by the own check's measure.
-
-| Figure (base, sign-off unless an own check is named) | Limit | S10 | S11 |
+| Figure (S12, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | **SIGNOFF FAIL**, 27 passed; `clocks`: port register `u_window_unit.stage_window[951]` 47.5 ps from the `clk` mean at SS |
-| Own checks | PASS | FAIL: `clock_tree` (insertion) | **FAIL**: `clock_tree` (clock-gate pin slew at TT 77.0 ps on `g_lane[3].u_median_lane.u_gate_window.u_icg`), `flat_timing` (shift, FF hold -5.8 ps, `scan_in[14]` to `g_lane[4].u_median_lane.weights[78]`); floorplan, four-state and scan shift pass |
-| Insertion delay, latest sink, SS (own check) | <= 455 ps | 462.3 ps | 453.6 ps |
-| Port registers from the mean, SS, `clk` | <= 45.45 ps | 44.5 ps | **47.5 ps** |
-| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +34.1 ps | +93.2 ps, 0 of 21 groups below |
-| Setup at SS / TT / FF (func) | >= 0 | +26.3 / +160.4 / +225.8 ps | +13.6 / +141.3 / +207.5 ps |
-| Hold at SS / TT / FF, both modes | >= 0 | +18.2 / +16.6 / +6.8 ps | +17.8 / +14.2 / +3.9 ps |
-| Clock-pin slew at TT, registers (sign-off) | <= 60 ps | 33.9 ps | 32.1 ps |
-| Hold buffers added: ECO round / hold stage | (reported) | 393 / 6 | 807 / 403 |
-| Router violations: ECO round / hold stage | 0 | 0 / 715 markers, none on a changed net | 0 / 0 (every net routed again) |
-| Static IR drop, VDD; power at TT | <= 2%; (reported) | 1.26%; 56.58 mW | 1.26%; 56.53 mW |
-| DRC, LVS, routing | clean | pass | pass |
-| Placed cells; SLVT share | <= 35% | 64,604; 14.3% | 64,998; 14.3% |
-| Bench, coverage, mutants | pass | pass, mutants 96.7% and 95.0% | pass, mutants 96.7% and 95.0% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Own checks | PASS | PASS | PASS |
+| Setup at SS / TT / FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +20.5 / +149.8 / +217.0 ps | +21.0 / +151.6 / +216.7 ps |
+| Hold at SS / TT / FF, 8 ps uncertainty, both modes | >= 0 | +12.4 / +15.5 / +9.0 ps | +11.5 / +15.5 / +8.9 ps |
+| Shift mode (10 ns), setup at SS | >= 0 | +583.1 ps | +584.3 ps |
+| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 31.9, 43.0, 44.2 ps | 32.2, 43.0, 43.9 ps |
+| Port registers from the mean, SS | <= 45.45 ps (`clk`), 90.9 ps (`aclk`) | `clk` 26.5, `aclk` 15.3 ps | 26.0, 15.4 ps |
+| Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 447.6, `aclk` 425.2 ps | 448.1, 425.2 ps |
+| Mean arrivals of `clk` and `aclk`, SS (own check) | <= 30 ps apart | 8.7 ps | 8.9 ps |
+| Flat timing, every corner and mode (own check) | >= 0 | setup +9.6, hold +0.0 ps | +8.8, +0.4 ps |
+| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +98.4 ps, 0 of 21 groups below | +95.0 ps, 0 of 21, on the revision's own extraction |
+| `aresetn` to `s_axi_rvalid` / `s_axi_bvalid`, SS (`make reset-valid-report`) | within 300 ps (interface 8.1) | 250.9 / 232.5 ps | 248.8 / 232.1 ps |
+| Cells added: ECO round / hold stage (base); added or moved against the base's cells without spares (own check `eco_budget`) | (reported); <= 1% | 201 (180 hold buffers) / 4 hold buffers | 0 added or moved of 62,833; 36 removed (33 tie cells, 3 buffers) |
+| Router violations at the end of each route | 0 | 0 (detailed route, round, hold stage; one attempt each) | 0, one attempt |
+| [frozen] ports, pins, pin order, outline, clock tree (and placement for ECO 1) | unchanged | -- | unchanged, 7 of 7 items; the 36 named cells and no other |
+| Static IR drop per rail | <= 2% | 1.26% (8.83 mV) VDD, 1.23% VSS | 1.26%, 1.23% |
+| DRC, LVS, routing, antennas | clean | DRC deck pass (258 rules), LVS pass, 0 routing violations, opens or shorts; ASAP7 has no antenna rules | the same |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells, 138.8 um2; 16.6 um (gates), 16.8 um (flops) | unchanged, 0 used |
+| Scan shift through 16 chains (own check) | all shift | 10,478 flops, 285 to 680 a chain | the same |
+| Equivalence of the final netlist to the revision's synthesized netlist | proved | 10,482 registers, 77 outputs, 779 macro inputs | the same counts |
+| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | 6.40 |
+| Bench, coverage, mutants (sign-off bars) | pass | pass: lines 100%, branches 98.1%, mutants 96.7% and 95.0% | pass, on the ECO 1 RTL: the same figures |
+| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | the same |
+| Placed cells; SLVT share (own check) | <= 35% | 63,973 with 1,140 spares; 14.5% | 63,937; 14.5% |
+| Power at the workload, TT | (reported) | 56.50 mW | 56.51 mW |
 
-S11's sign-off ran with `--record`; since it failed, its rows were not kept in `runs/signoff.csv`, which holds S10's rows for the base and ECO 1 and S9's for ECO 2. Excerpts: `runs/excerpts_S11_snare_ofr.txt` and `runs/excerpts_S10_*.txt`. The routed picture above and `runs/snare_ofr_congestion.png` are S11's base.
-
-**Revisions.** ECO 1 on S10's base passed sign-off (28 checks, [frozen] 7 of 7) and failed only the own `clock_tree` check, on the base's insertion delay. ECO 1 on S11's base (session at aab0b20, sign-off without `--record`): SIGNOFF FAIL, 29 passed, on the base's `clocks` failure alone (47.7 ps); [frozen] 7 of 7 items, the same 36 cells removed and named; own checks fail `clock_tree` (the base's gate pin) and `flat_timing` (-7.3 ps of hold at FF in shift mode), and pass the ECO budget (0 added or moved, 36 removed against 63,858 cells), supply comparison, four-state and scan shift; setup at SS +15.3 ps, hold at FF +3.5 ps, decision loop +96.6 ps (excerpts: `runs/excerpts_S11_snare_ofr_eco1.txt`). ECO 2 has not been laid out on a mended base. `make release` has not been run since release 1.1.
+The figures come from S12's sign-off runs and logs (`runs/closure.rst`, section 17); excerpts: `runs/excerpts_S12_snare_ofr.txt` and `runs/excerpts_S12_snare_ofr_eco1.txt`. `runs/signoff.csv` holds S12's rows for the base and ECO 1, and S9's rows for ECO 2. The routed base, the congestion map and ECO 1's picture in `runs/` are S12's; `runs/snare_ofr_eco2_routed.png` is S9's ECO 2, on the base of release 1.1. Runs S10 and S11, whose bases are superseded, are recorded in `runs/closure.rst`, sections 15 and 16, and in `runs/README.rst`.
 
 ## Release 1.1
 
@@ -87,7 +94,7 @@ Release 1.1 is commit 1015ed1, declared from run S9. Its design and flow files a
 | Utilization of the core less keep-out, with macros (floorplan check) | (reported) | 49.34% with spares, 48.93% without | -- | -- |
 | Power at the workload, TT | (reported) | 56.44 mW | 56.44 mW | 56.45 mW |
 
-S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, `runs/snare_ofr_routed.png` and `runs/snare_ofr_congestion.png` are S11's, `runs/snare_ofr_eco1_routed.png` is S10's, and `runs/snare_ofr_eco2_routed.png` is still S9's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
+S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, `runs/snare_ofr_routed.png`, `runs/snare_ofr_congestion.png` and `runs/snare_ofr_eco1_routed.png` are S12's, and `runs/snare_ofr_eco2_routed.png` is still S9's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
 
 ## Release 1.0
 
@@ -155,12 +162,12 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **Design at HEAD not signed off as a whole**: S11's base fails sign-off's `clocks` check (port register 47.5 ps from the `clk` mean at SS, against 45.45 ps) and the own `clock_tree` (a clock-gate pin at 77.0 ps at TT) and `flat_timing` (-5.8 ps of hold at FF in shift mode) checks, all from the clock trim that S11's ECO round ran and that HEAD no longer has (f93bae8). The base has to be laid out again from the ECO round on (in a build folder that holds S11's stages, `make THREADS=12 finish gds loop-report` reruns the round, the hold stage and finish; from an empty `build/`, `make signoff THREADS=12` builds everything), then ECO 1 and ECO 2 built from it, all three signed off with `--record`, and `make release` run. Release 1.1 does not have the AXI reset mend.
-- **Insertion delay margin**: without a trim, S11's routed base read 447.9 ps at SS before the round, against 455 ps; the round and hold stage reroute every net and can move it by a few ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11), not the own check's derated figure, so it cannot see a miss of a few ps after routing. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
-- **ECO 2 on the mended base**: the edit with removed flops and ties was tried on S10's base without routing (`--only equiv,structure,frozen` passed); its layout, repair round and sign-off have not run.
+- **ECO 2 not signed off on the mended base**: S12's ECO 2 layout (`make eco2-layout`, with its repair session) had not ended when these records were written, and its sign-off and own checks have not run; release 1.1's ECO 2 (S9) lacks the AXI reset mend. To finish: in a checkout whose `build/` holds S12's base (or from an empty one, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, which builds all three), `make THREADS=12 eco2-layout eco2-loop-report`, then `make eco2-signoff-run THREADS=12 SIGNOFF_FLAGS=--record`. Waiting on it: ECO 2's [frozen] table judged on a routed revision of the mended base, and `make release` and `make views` of all three.
+- **Insertion delay margin**: the own check reads the latest `clk` register at 447.6 ps at SS on S12's base (448.1 ps on ECO 1), 7.4 ps inside 455 ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11 and S12), not the own check's derated figure after routing, so it cannot see a miss of a few ps. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
+- **Shift-mode hold at FF has no margin**: the own flat-timing check reads +0.0 ps of hold at FF in shift mode on S12's base, from `scan_in[6]` to the SI pin of `g_lane[0].u_median_lane.weights[147]` (+0.4 ps on ECO 1); sign-off reads +9.0 ps as its worst hold at FF on another path. The two differ in how the scan input's budget is referenced to the clock tree. S10a failed sign-off on the same path by 7.4 ps. The hold stage repairs against the flow's constraints with the fast corner alone and does not read the own check's reference.
 - **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed.
-- **Hold stage cost**: since aab0b20 the hold stage routes every net again from its guides, a full detailed route (2,698 s for the stage in S11) even for a few buffers. Its incremental route had stopped on DRT-1231 and left markers on changed nets in S11.
-- **ECO 1's named exceptions** hold the names of S10's base, which S11's ECO 1 session removed again, the same 36 cells: both bases share their placement and tree stage up to the tie cells. A layout at another thread count or with another placement names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log.
+- **Hold stage cost**: since aab0b20 the hold stage routes every net again from its guides, a full detailed route even for a few buffers (2,397 s for 4 buffers in S12). Its incremental route had stopped on DRT-1231 and left markers on changed nets in S11.
+- **ECO 1's named exceptions** hold the names of the 36 cells that ECO 1 removes from bases with S10's placement and S11's tree stage at 12 threads: S10's, S11's and S12's bases gave the same 36. A layout at another thread count or with another placement names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log (`REVISION eco1 removed` lines).
 - **DRT-1231**: its cause inside the router is not known. The base's round and each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's and S9's rounds and revisions, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S9, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
 - **Router checker**: `drt::check_drc` finds about 720 markers in every routed database of S6, the first route's included, that no router pass reported and that sign-off's DRC does not flag (`runs/eco_round.rst`, section 2). They were not explained.
 - **Spare cells**: no fix has been made with a spare, and no script carries out the steps of specification section 11.5. The SRAM clock buffers in the channels have no spare within reach (113 cells in the channels, up to 88 um from a spare). The flow's `report_clock_pin_slew` counts the 114 spare flops, whose clock is tied, as register pins (10,583 pins against 10,469 registers); the own check and sign-off count only clocked pins.
