@@ -10,9 +10,9 @@ Run S12 lays out the design at HEAD, with the AXI reset mend, from an empty `bui
 
 **The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The ECO patches apply to the mended base with line offsets only. The fall is asynchronous and sign-off does not time it: `make reset-valid-report` times it with OpenSTA's clear-to-output arcs, which read 250.9 ps to `s_axi_rvalid` and 232.5 ps to `s_axi_bvalid` at SS on S12's base (248.8 and 232.1 ps on ECO 1), within the 300 ps that interface 8.1 gives. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone. No ECO or metal change was made for it: the base and both revisions were laid out again, so no script or patch of such a change exists.
 
-**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...); ECO 1's names its 36 removed cells one by one (33 tie cells and 3 buffers). The check takes brackets literally. On S12's ECO 1, sign-off's `frozen` check passed 7 of 7 items: the 36 cells that the revision session removed are exactly the 36 names, and no name matches nothing. ECO 2's table has not been judged on a routed revision (see *ECO 2 on the mended base*).
+**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...); ECO 1's names its 36 removed cells one by one (33 tie cells and 3 buffers). The check takes brackets literally. On S12's ECO 1, sign-off's `frozen` check passed 7 of 7 items: the 36 cells that the revision session removed are exactly the 36 names, and no name matches nothing. ECO 2's table was judged on S12's ECO 2 after its first session, before the repair session (`signoff run --only frozen,equiv,structure`, not a sign-off): 6 of 6 items passed, 47 clock-tree changes allowed by its names and no name that matches nothing.
 
-**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing, the edit added 577 cells (34 flops, 535 cone gates, 8 tie cells) and removed 262, all 16 chains stayed whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). On S12's base the session added 577 cells and removed 248 (0.918% of the base's 62,833 cells without spares, against 1%) and routed with 0 violations in one attempt; its repair session, sign-off and own checks had not ended when these records were written.
+**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing, the edit added 577 cells (34 flops, 535 cone gates, 8 tie cells) and removed 262, all 16 chains stayed whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). On S12's base the session added 577 cells and removed 248 (0.918% of the base's 62,833 cells without spares, against 1%) and routed with 0 violations in one attempt; on that database `signoff run --only frozen,equiv,structure` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal; [frozen] 6 of 6). Its repair session, sign-off and own checks had not ended when these records were written.
 
 **The clock tree.** S10's base (`runs/closure.rst`, section 15) passed sign-off but missed the `clk` insertion delay at SS (462.3 ps against 455 ps, own check) and the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps): the tree builder had balanced the gated branches coarsely. The tree stage now brings each gated branch of `clk` to the register mean, moving late gates up their buffer chain and giving early gates a delay buffer, and stops if its latest register at SS is later than 450 ps by the flow's estimate (9184724, specification 7.6). S11 (section 16) added a clock trim to the ECO round, which broke the port-register skew and a gate's clock slew and was taken out again (f93bae8). In S12 the latest register reads 447.6 ps at SS and the loop reserve +98.4 ps on the base.
 
@@ -162,7 +162,7 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 ## What is open
 
-- **ECO 2 not signed off on the mended base**: S12's ECO 2 layout (`make eco2-layout`, with its repair session) had not ended when these records were written, and its sign-off and own checks have not run; release 1.1's ECO 2 (S9) lacks the AXI reset mend. To finish: in a checkout whose `build/` holds S12's base (or from an empty one, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, which builds all three), `make THREADS=12 eco2-layout eco2-loop-report`, then `make eco2-signoff-run THREADS=12 SIGNOFF_FLAGS=--record`. Waiting on it: ECO 2's [frozen] table judged on a routed revision of the mended base, and `make release` and `make views` of all three.
+- **ECO 2 not signed off on the mended base**: S12's ECO 2 layout (`make eco2-layout`, with its repair session) had not ended when these records were written, and its sign-off and own checks have not run; release 1.1's ECO 2 (S9) lacks the AXI reset mend. To finish: in a checkout whose `build/` holds S12's base (or from an empty one, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, which builds all three), `make THREADS=12 eco2-layout eco2-loop-report`, then `make eco2-signoff-run THREADS=12 SIGNOFF_FLAGS=--record`. Waiting on it: ECO 2's [frozen] table judged in a full sign-off of the repaired revision (it passed on the first session's database), and `make release` and `make views` of all three.
 - **Insertion delay margin**: the own check reads the latest `clk` register at 447.6 ps at SS on S12's base (448.1 ps on ECO 1), 7.4 ps inside 455 ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11 and S12), not the own check's derated figure after routing, so it cannot see a miss of a few ps. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
 - **Shift-mode hold at FF has no margin**: the own flat-timing check reads +0.0 ps of hold at FF in shift mode on S12's base, from `scan_in[6]` to the SI pin of `g_lane[0].u_median_lane.weights[147]` (+0.4 ps on ECO 1); sign-off reads +9.0 ps as its worst hold at FF on another path. The two differ in how the scan input's budget is referenced to the clock tree. S10a failed sign-off on the same path by 7.4 ps. The hold stage repairs against the flow's constraints with the fast corner alone and does not read the own check's reference.
 - **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed.
