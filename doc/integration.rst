@@ -199,11 +199,11 @@ Reset          Domain  Minimum length     Condition
 domain as a level, where it cancels a pending START. The delay from each
 reset port to its synchronizer is bounded at 600 ps in both modes, counted
 without clock latency. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall with
-``aresetn`` through the AXI synchronizer's asynchronous clear (250.9 ps at
-SS on run S12's base, ``make reset-valid-report``); no constraint times that
-path. No hold or removal check applies to the reset ports,
-so the top needs no timing of its own on them. The latencies of each reset at
-the ports are given in *Snare-OFR interface*, section 8.1.
+``aresetn`` through the AXI synchronizer's asynchronous clear; no constraint
+times that path. No hold or removal check applies to the reset ports, so the
+top needs no timing of its own on them. The latencies of each reset at the
+ports, and the bound on the valids' fall, are given in *Snare-OFR
+interface*, section 8.1.
 
 A reset of one domain alone leaves the other running. ``aresetn`` alone
 returns the register file to its reset values and lets a running stripe

@@ -599,10 +599,10 @@ accepted
 These latencies were measured on the RTL, and the testbench's reset watch
 checks the port figures in every run that applies a reset. The fall of the
 two valids is asynchronous, through the clear of the AXI synchronizer's
-flop, two gates and the output buffer. ``make reset-valid-report`` times it
-with OpenSTA's clear-to-output arcs enabled, which sign-off leaves disabled:
-on run S12's base, 250.9 ps from ``aresetn`` to ``s_axi_rvalid`` and
-232.5 ps to ``s_axi_bvalid`` at SS, 128.6 and 119.3 ps at FF. A master may hold a
+flop, two gates and the output buffer, and comes within 300 ps of the fall
+of ``aresetn`` at every corner. Sign-off leaves clear-to-output arcs
+disabled and does not time it; ``make reset-valid-report`` times it with
+those arcs enabled on each revision's final extraction. A master may hold a
 valid high across the release of ``aresetn``, and the transfer is then
 accepted on the 7th ``aclk`` edge.
 

@@ -765,12 +765,14 @@ the legalizer had moved 18 of them 35 um away. With these rules the
 estimate after the tree gives at most 42 ps at a register clock pin at TT
 and 63.7 ps at SS (run C9), and the routed figures are in section 7.6.1.
 
-The tree builder balances the gated branches coarsely. In run S10 their
-mean arrivals at SS spread from -28 to +51 ps around the register mean
-after routing, the latest register reached 462.3 ps at SS against the
-455 ps below, and the vote branch of lane 4 ran 52 ps after its decision
-branch, which left the decision loop 34.1 ps of its 45 ps reserve. The
-branch rules of the table answer that; their figures are in section 7.6.1.
+The tree builder balances the gated branches against the ungated ones
+coarsely. A gated branch that is late against the register mean adds to the
+insertion delay of the latest sink, and a skew between the gated vote and
+decision branches of a lane is taken from the decision loop's reserve
+(section 7.1). The branch rules of the table therefore bring each gated
+branch of ``clk`` to the register mean, and the stage's guard on the latest
+register is an estimate from placement, kept 5 ps inside the 455 ps target
+below, which the routed design must meet.
 
 The clock gates are treated as sinks by the same rules. The tree builder
 puts them on a tree of their own, in clusters of up to 4 gates within
@@ -851,33 +853,14 @@ timed in one ``clk`` period (section 7.3).
 7.6.1 Clock-tree results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed design of sign-off run S4 (``runs/closure.rst``) gave the figures
-below, in func mode.
-
-=========================================  ==========  ==========
-Item                                       SS          FF
-=========================================  ==========  ==========
-Insertion delay, ``clk``, latest sink      418.4 ps    245.2 ps
-Insertion delay, ``aclk``, latest sink     399.9 ps    232.9 ps
-Mean arrivals of the two trees, apart      28.5 ps     11.8 ps
-Port registers from the ``clk`` mean       33.8 ps     20.4 ps
-=========================================  ==========  ==========
-
-The worst register clock-pin slew at TT is 31.0 ps, on 10,469 pins, and the
-worst SRAM clock pin reads 43.1 ps at TT after routing. With the clock-gate
-rule, run S7b (``runs/closure.rst``, section 12) read the worst pins at TT
-on its final extraction as 33.5 ps (registers), 43.1 ps (SRAMs) and 35.4 ps
-(clock gates), against 84.8 ps for the worst gate in S6.
-
-With the balance of the gated branches, run S11 (``runs/closure.rst``,
-section 16) estimated the latest register at 440.7 ps at SS after the tree,
-on S10's placement, against 464.5 ps in S10, with the branches' means
-within -15.2 and +32.2 ps of the register mean (S10: -27.5 and +62.9 ps).
-Its routed database read 447.9 ps at SS by the own check's measure before
-the ECO round, and the decision loop kept +93.2 ps at its worst group
-after routing (S10: +34.1 ps). S11's final figures also carry a clock trim
-of its ECO round that has since been taken out, and are not those of the
-flow at HEAD.
+The clock-tree check and sign-off's clocks check measure the targets above
+on the final extraction of the base and of each revision. Their figures for
+the flow as it is (insertion delay and mean arrivals at SS, port registers
+from the mean, clock-pin slew of registers, SRAMs and clock gates at TT)
+are given once, with the run and commit that made them, in the README's
+table of the latest run, and each run's figures in ``runs/closure.rst``.
+The decision loop's reserve is reported by ``make loop-report`` and
+recorded in the same places.
 
 8 Floorplan
 ===========

@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------------------
 
 # Both response valids fall with aresetn through the asynchronous clear of
-# the AXI reset synchronizer (specification 6.2, interface 8.1: within
-# 250 ps of the fall). The constraints do not time that path, and OpenSTA
+# the AXI reset synchronizer, within the bound of the interface document,
+# section 8.1 (specification, section 6.2). The constraints do not time that path, and OpenSTA
 # disables clear-to-output arcs by default, so this report enables them and
 # gives the latest arrival at each valid from a change at aresetn, counted
 # from the pin: the port's input delay is set to 0 and clock latency does not
