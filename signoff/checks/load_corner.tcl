@@ -40,19 +40,29 @@ foreach clock_port {clk aclk} {
 set ::clock_tree_built [expr {$port_loads <= 32}]
 
 # ---------------------------------------------------------------- constraints and parasitics
+# The parasitics are loaded before the SDC, since the SDC's port budgets
+# (at_mean_arrival) name as reference the register nearest the mean clock
+# arrival of this corner, which needs the wires' delays: read before them,
+# the choice is made on a tree without wires. They are loaded again after
+# the SDC, since a net whose delay was computed before the SDC's set_load
+# keeps its old reduced model.
+proc load_parasitics {} {
+    global platform_dir
+    if {[info exists ::env(CHECK_SPEF)]} {
+        read_spef $::env(CHECK_SPEF)
+        return "parasitics from $::env(CHECK_SPEF)"
+    }
+    source [file join $platform_dir setRC.tcl]
+    estimate_parasitics -placement
+    return "estimated from placement"
+}
+
 # The SDC sets constraints_dir itself, so the folder goes by another name
 set sdc_folder [file join $project_root constraints]
 if {[info exists ::env(CHECK_CONSTRAINTS)]} {
     set sdc_folder $::env(CHECK_CONSTRAINTS)
 }
+load_parasitics
 read_sdc [file join $sdc_folder $mode.sdc]
-
-if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "parasitics from $::env(CHECK_SPEF)"
-} else {
-    source [file join $platform_dir setRC.tcl]
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
+set parasitics [load_parasitics]
 set clocks [expr {$::clock_tree_built ? "propagated" : "ideal (no tree: $port_loads loads on a clock port)"}]
