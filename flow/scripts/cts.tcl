@@ -403,14 +403,12 @@ proc mean_arrival {clock_name} {
 
 # ---------------------------------------------------------------- gated branches
 # The tree builder hangs the clock gates on its macro tree, under chains of
-# its own delay buffers, and balances the gated branches coarsely. In run
-# S10 their mean arrivals at SS spread from -28 to +51 ps around the
-# register mean after routing; the latest registers (the window unit's
-# index branch) reached 462.3 ps at SS against the 455 ps of the
-# specification (section 7.6), and the vote branch of lane 4 was clocked
-# 52 ps after its decision branch, which took the decision loop's reserve
-# (specification, section 7.1) to +34.1 ps. Each gated branch of clk is
-# therefore brought to the register mean, by the mean of the two corners:
+# its own delay buffers, and balances the gated branches coarsely. A late
+# gated branch adds to the insertion delay of the latest sink (455 ps at SS,
+# specification section 7.6), and a skew between a lane's gated vote and
+# decision branches comes out of the decision loop's reserve (specification,
+# section 7.1). Each gated branch of clk is therefore brought to the
+# register mean, by the mean of the two corners:
 # - a late branch's gate moves up its chain of tree buffers, to the net
 #   whose arrival brings the branch nearest the mean, among the nets whose
 #   driver lies within gate_reach um of the gate, so that the gate's clock
@@ -418,9 +416,6 @@ proc mean_arrival {clock_name} {
 # - an early branch's gate gets a delay buffer of its own at its clock pin,
 #   which joins the delay chains below (one more buffer a time while the
 #   branch is still more than half a buffer early).
-# Trials of this stage on S10's placement took the latest register at SS
-# from 464.5 to 440.7 ps and the port registers' offset from the mean from
-# 33.8 to 20.5 ps.
 # Only branches more than gate_tolerance ps from the mean are touched.
 set gate_tolerance 10.0
 
@@ -740,11 +735,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- insertion guard
-# The specification allows 455 ps of insertion delay at SS (section 7.6).
-# In run S10 the latest register stood at 464.5 ps here and at 462.3 ps
-# after routing, which only the own check at the end found; the stage now
-# stops, without a database, while the latest register here is later than
-# insertion_guard
+# The specification allows 455 ps of insertion delay at SS (section 7.6),
+# which the own clock-tree check judges after routing. The stage stops,
+# without a database, while the latest register by this estimate is later
+# than insertion_guard, so that a tree that cannot meet the target is not
+# routed
 set insertion_guard 450.0
 sta::worst_slack_cmd max
 set latest 0.0
