@@ -75,6 +75,7 @@ S11    aab0b20    sign-off    +13.6 ps    0           -5.6 ps     +3.9 ps   0   
 S11e1  aab0b20    sign-off    +15.3 ps    0           --          +3.5 ps   --        0    --
 S12    23a8fcc    sign-off    +20.5 ps    0           -5.6 ps     +9.0 ps   0         0    --
 S12e1  23a8fcc    sign-off    +21.0 ps    0           --          +8.9 ps   --        0    --
+S12e2  23a8fcc    sign-off    +20.5 ps    0           --          +7.0 ps   --        0    --
 =====  =========  ==========  ==========  ==========  ==========  ========  ========  ===  ===========
 
 (e) are trials of the tree stage between f17e398's parent and f17e398, each
@@ -192,7 +193,11 @@ empty ``build/`` at 23a8fcc, at 12 threads, in steps by hand
 (``closure.rst``, section 17); its GRT column is the global route after the
 tree. The base passed sign-off (28 checks) and every own check. S12e1 is
 ECO 1 on that base: SIGNOFF PASS (29 checks, [frozen] 7 of 7 with its 36
-named cells) and every own check. ECO 2's layout on that base had not
-ended when these records were written, and it has no S12 row. The
-excerpts are ``excerpts_S12_snare_ofr.txt`` and
-``excerpts_S12_snare_ofr_eco1.txt``.
+named cells) and every own check. S12e2 is ECO 2 on that base, its
+repair session run again in a second session after the first was stopped:
+SIGNOFF PASS (29 checks, [frozen] 6 of 6). Its own checks failed on a
+fault of the checks' loader (flat timing -0.4 ps of hold, shift, FF);
+after the fix, dffe158, the own checks of all three pass
+(``closure.rst``, section 17). The excerpts are
+``excerpts_S12_snare_ofr.txt``, ``excerpts_S12_snare_ofr_eco1.txt`` and
+``excerpts_S12_snare_ofr_eco2.txt``.

@@ -28,16 +28,16 @@ snare_ofr_eco1,synth_cells,50581
 snare_ofr_eco1,timed_endpoints,43618
 snare_ofr_eco1,wire_length_um,504433
 snare_ofr_eco2,bench_cycles_per_vector,6.4
-snare_ofr_eco2,cell_area_um2,9430.17
+snare_ofr_eco2,cell_area_um2,9492.85
 snare_ofr_eco2,core_area_um2,37086
 snare_ofr_eco2,die_area_um2,37940.1
 snare_ofr_eco2,excepted_endpoints,16
 snare_ofr_eco2,exceptions,6
-snare_ofr_eco2,hold_slack_ns,0.006547
+snare_ofr_eco2,hold_slack_ns,0.007011
 snare_ofr_eco2,max_delays_ns,0.6
 snare_ofr_eco2,period_ns,0.909
-snare_ofr_eco2,power_mw,56.4534
-snare_ofr_eco2,setup_slack_ns,0.016679
-snare_ofr_eco2,synth_cells,50977
+snare_ofr_eco2,power_mw,56.5047
+snare_ofr_eco2,setup_slack_ns,0.020528
+snare_ofr_eco2,synth_cells,51019
 snare_ofr_eco2,timed_endpoints,43728
-snare_ofr_eco2,wire_length_um,506650
+snare_ofr_eco2,wire_length_um,508119

@@ -6,45 +6,48 @@ Snare-OFR is the optical-flow occlusion check and weighted-median refinement blo
 
 ## State at HEAD: run S12
 
-Run S12 lays out the design at HEAD, with the AXI reset mend, from an empty `build/` at 23a8fcc (fbae215 adds the reset-valid report and gives the crossing report a shared rule, which no layout stage reads; later commits add records): the base, then both revisions from the base's final database, each signed off by `signoff` with `--record` and judged by the project's own checks at the locked limits. The base and ECO 1 are signed off: SIGNOFF PASS and every own check passes for `snare_ofr` and `snare_ofr_eco1`. ECO 2 (`snare_ofr_eco2`) is not: its layout on S12's base had not ended when these records were written, so it has no sign-off on the mended base (see *What is open*; its last sign-off is S9's, in release 1.1, without the mend). Release 1.1 (below) is the last release; S12 was run in steps by hand in one checkout, not as one `make signoff` in a clean clone, and `make release` has not been run on S12; no release is declared.
+Run S12 lays out the design with the AXI reset mend from an empty `build/` at 23a8fcc: the base, then both revisions from the base's final database, each signed off by `signoff` with `--record` and judged by the project's own checks at the locked limits. All three are signed off by the command: SIGNOFF PASS for `snare_ofr` (28 checks), `snare_ofr_eco1` (29) and `snare_ofr_eco2` (29), and `signoff run --release` (`make release`, the record check included) passes for each. Every own check passes for all three at dffe158, which corrects the order in which the own timing checks load a corner (below); in ECO 2's sign-off run the own checks had failed by 0.4 ps on that fault. Later commits change reports, own checks, documents and comments; none changes a command that writes a database. 02bf588 changes only comments of `flow/scripts/cts.tcl`, but the tree stage's stamp hashes its content, so a `build/` made before it reruns from the tree stage. S12 was run in steps by hand in one checkout over two sessions with the make targets of `make signoff`, not as one `make signoff` in a clean clone (see *What is open*); no release is declared, and release 1.1 (below) is the last one.
 
-**The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The ECO patches apply to the mended base with line offsets only. The fall is asynchronous and sign-off does not time it: `make reset-valid-report` times it with OpenSTA's clear-to-output arcs, which read 250.9 ps to `s_axi_rvalid` and 232.5 ps to `s_axi_bvalid` at SS on S12's base (248.8 and 232.1 ps on ECO 1), within the 300 ps that interface 8.1 gives. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone. No ECO or metal change was made for it: the base and both revisions were laid out again, so no script or patch of such a change exists.
+**The AXI reset mend (a06d93e).** `s_axi_bvalid` and `s_axi_rvalid` stayed high for up to three `aclk` edges after `aresetn` fell, against the AMBA AXI reset rule (a slave drives RVALID and BVALID low during reset). The output of the AXI reset synchronizer, which falls with `aresetn`, now also masks both valids at the port; the readies, the release and the registers' reset are unchanged (*Snare-OFR interface*, section 8.1; *Snare-OFR specification*, section 6.2). The bench's `+test=axi_reset` leaves a write and a read response waiting, asserts `aresetn` in both `aclk` phases and checks both valids 10 ps after the fall and at every `clk` edge of the reset; it failed on the RTL before the mend (26 errors) and passes after it. The revisions take it in place of their second stalls run, since sign-off takes at most 12 runs. The ECO patches apply to the mended base with line offsets only. The fall is asynchronous and sign-off does not time it: `make reset-valid-report` times it with OpenSTA's clear-to-output arcs; each revision's figures are in the table below, against the 300 ps that interface 8.1 gives. The RTL freeze of releases 1.0 and 1.1 was lifted for this change alone. No ECO or metal change was made for it: the base and both revisions were laid out again, so no script or patch of such a change exists.
 
-**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...); ECO 1's names its 36 removed cells one by one (33 tie cells and 3 buffers). The check takes brackets literally. On S12's ECO 1, sign-off's `frozen` check passed 7 of 7 items: the 36 cells that the revision session removed are exactly the 36 names, and no name matches nothing. ECO 2's table was judged on S12's ECO 2 after its first session, before the repair session (`signoff run --only frozen,equiv,structure`, not a sign-off): 6 of 6 items passed, 47 clock-tree changes allowed by its names and no name that matches nothing.
+**[frozen] exceptions.** Each table names exactly the cells of its reason. ECO 2's names the read-data flops of bits 14 and 15 and the 13 flops that its edit removes, each by its full synthesized name (`u_axi_regs.s_axi_rdata[14]$_SDFF_PP0_`, `u_occlusion_check.stage7_threshold[0]$_DFF_P_`, ...); ECO 1's names its 36 removed cells one by one (33 tie cells and 3 buffers). The check takes brackets literally. In S12's sign-off runs, the `frozen` check passed 7 of 7 items on ECO 1, where the 36 cells that the revision session removed are exactly the 36 names, and 6 of 6 on ECO 2; neither table holds a name that matches nothing, and no cell outside the reasons failed.
 
-**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing, the edit added 577 cells (34 flops, 535 cone gates, 8 tie cells) and removed 262, all 16 chains stayed whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). On S12's base the session added 577 cells and removed 248 (0.918% of the base's 62,833 cells without spares, against 1%) and routed with 0 violations in one attempt; on that database `signoff run --only frozen,equiv,structure` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal; [frozen] 6 of 6). Its repair session, sign-off and own checks had not ended when these records were written.
+**ECO 2 on the mended base.** The ECO 2 synthesis of the mended RTL drops 13 flops that the base keeps and that no output reads (`u_occlusion_check.stage6_threshold_sum[0..4]`, `stage7_threshold[0..7]`). The edit removes them from the database and from their scan chain, and ties the inputs that still read them in cones that `eco/cone_patch.py` proved not to depend on them (911fdd8, c244fab; *Snare-OFR specification*, section 10.2). On S10's base database, without routing, the edit added 577 cells (34 flops, 535 cone gates, 8 tie cells) and removed 262, all 16 chains stayed whole, and `signoff run --only equiv,structure,frozen` passed (10,503 registers, 77 outputs and 779 macro inputs proved equal to the revision's netlist). On S12's base the first session added 577 cells and removed 248 (0.918% of the base's 62,833 cells without spares, against 1%) and routed with 0 violations in one attempt; it left setup at -68.6 ps at SS. The repair session resized and moved one of ECO 2's own cells, changed 2 nets, routed every net again with 0 violations in one attempt (3,363 s) and left +20.5 ps, by each session's own timing. That session had been stopped by the end of the first session of S12 and was run again from the first session's database with the recipe of the `eco2-layout` target. ECO 2 then passed sign-off (29 checks; 10,503 registers, 77 outputs and 779 macro inputs proved equal to its netlist).
 
 **The clock tree.** S10's base (`runs/closure.rst`, section 15) passed sign-off but missed the `clk` insertion delay at SS (462.3 ps against 455 ps, own check) and the decision-loop reserve for ECO 1 (+34.1 ps against 45 ps): the tree builder had balanced the gated branches coarsely. The tree stage now brings each gated branch of `clk` to the register mean, moving late gates up their buffer chain and giving early gates a delay buffer, and stops if its latest register at SS is later than 450 ps by the flow's estimate (9184724, specification 7.6). S11 (section 16) added a clock trim to the ECO round, which broke the port-register skew and a gate's clock slew and was taken out again (f93bae8). In S12 the latest register reads 447.6 ps at SS and the loop reserve +98.4 ps on the base.
 
-| Figure (S12, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| Own checks | PASS | PASS | PASS |
-| Setup at SS / TT / FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +20.5 / +149.8 / +217.0 ps | +21.0 / +151.6 / +216.7 ps |
-| Hold at SS / TT / FF, 8 ps uncertainty, both modes | >= 0 | +12.4 / +15.5 / +9.0 ps | +11.5 / +15.5 / +8.9 ps |
-| Shift mode (10 ns), setup at SS | >= 0 | +583.1 ps | +584.3 ps |
-| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 31.9, 43.0, 44.2 ps | 32.2, 43.0, 43.9 ps |
-| Port registers from the mean, SS | <= 45.45 ps (`clk`), 90.9 ps (`aclk`) | `clk` 26.5, `aclk` 15.3 ps | 26.0, 15.4 ps |
-| Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 447.6, `aclk` 425.2 ps | 448.1, 425.2 ps |
-| Mean arrivals of `clk` and `aclk`, SS (own check) | <= 30 ps apart | 8.7 ps | 8.9 ps |
-| Flat timing, every corner and mode (own check) | >= 0 | setup +9.6, hold +0.0 ps | +8.8, +0.4 ps |
-| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +98.4 ps, 0 of 21 groups below | +95.0 ps, 0 of 21, on the revision's own extraction |
-| `aresetn` to `s_axi_rvalid` / `s_axi_bvalid`, SS (`make reset-valid-report`) | within 300 ps (interface 8.1) | 250.9 / 232.5 ps | 248.8 / 232.1 ps |
-| Cells added: ECO round / hold stage (base); added or moved against the base's cells without spares (own check `eco_budget`) | (reported); <= 1% | 201 (180 hold buffers) / 4 hold buffers | 0 added or moved of 62,833; 36 removed (33 tie cells, 3 buffers) |
-| Router violations at the end of each route | 0 | 0 (detailed route, round, hold stage; one attempt each) | 0, one attempt |
-| [frozen] ports, pins, pin order, outline, clock tree (and placement for ECO 1) | unchanged | -- | unchanged, 7 of 7 items; the 36 named cells and no other |
-| Static IR drop per rail | <= 2% | 1.26% (8.83 mV) VDD, 1.23% VSS | 1.26%, 1.23% |
-| DRC, LVS, routing, antennas | clean | DRC deck pass (258 rules), LVS pass, 0 routing violations, opens or shorts; ASAP7 has no antenna rules | the same |
-| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells, 138.8 um2; 16.6 um (gates), 16.8 um (flops) | unchanged, 0 used |
-| Scan shift through 16 chains (own check) | all shift | 10,478 flops, 285 to 680 a chain | the same |
-| Equivalence of the final netlist to the revision's synthesized netlist | proved | 10,482 registers, 77 outputs, 779 macro inputs | the same counts |
-| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | 6.40 |
-| Bench, coverage, mutants (sign-off bars) | pass | pass: lines 100%, branches 98.1%, mutants 96.7% and 95.0% | pass, on the ECO 1 RTL: the same figures |
-| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | the same |
-| Placed cells; SLVT share (own check) | <= 35% | 63,973 with 1,140 spares; 14.5% | 63,937; 14.5% |
-| Power at the workload, TT | (reported) | 56.50 mW | 56.51 mW |
+**Own timing checks (dffe158).** The own clock-tree and flat-timing checks, and the reports that share their loader, read the SDC before the SPEF. The SDC's port budgets (`at_mean_arrival`) take as reference the register nearest the corner's mean clock arrival, and they chose it on a tree without wire delays: at FF in shift mode the reference of `scan_in[1]` on ECO 2 arrived at 200.0 ps against a mean of 242.3 ps, so every input budget started about 40 ps early. The flat-timing check then failed ECO 2 by 0.4 ps of hold (`scan_in[1]` to `u_config_copy.core_reset_active`, shift, FF) in its sign-off run, and had read +0.0 ps on the base. The loader now reads the parasitics before the SDC and again after it, the order of sign-off's timing sessions, and the own checks were run again on all three databases (logs `build/signoff_logs/own_checks_*.log`); the table gives those figures. The check's reference still differs from sign-off's at SS (see *What is open*).
 
-The figures come from S12's sign-off runs and logs (`runs/closure.rst`, section 17); excerpts: `runs/excerpts_S12_snare_ofr.txt` and `runs/excerpts_S12_snare_ofr_eco1.txt`. `runs/signoff.csv` holds S12's rows for the base and ECO 1, and S9's rows for ECO 2. The routed base, the congestion map and ECO 1's picture in `runs/` are S12's; `runs/snare_ofr_eco2_routed.png` is S9's ECO 2, on the base of release 1.1. Runs S10 and S11, whose bases are superseded, are recorded in `runs/closure.rst`, sections 15 and 16, and in `runs/README.rst`.
+| Figure (S12, sign-off unless an own check is named) | Limit | `snare_ofr` | `snare_ofr_eco1` | `snare_ofr_eco2` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Own checks | PASS | PASS (at dffe158) | PASS (at dffe158) | PASS (at dffe158) |
+| `signoff run --release` (`make release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Setup at SS / TT / FF (func), 5% OCV, 27 ps uncertainty | >= 0 | +20.5 / +149.8 / +217.0 ps | +21.0 / +151.6 / +216.7 ps | +20.5 / +155.0 / +220.3 ps |
+| Hold at SS / TT / FF, 8 ps uncertainty, both modes | >= 0 | +12.4 / +15.5 / +9.0 ps | +11.5 / +15.5 / +8.9 ps | +13.9 / +16.4 / +7.0 ps |
+| Shift mode (10 ns), setup at SS | >= 0 | +583.1 ps | +584.3 ps | +583.0 ps |
+| Clock-pin slew at TT: registers, SRAMs, clock gates (own check) | <= 60 ps | 31.9, 43.0, 44.2 ps | 32.2, 43.0, 43.9 ps | 32.6, 43.0, 45.0 ps |
+| Port registers from the mean, SS | <= 45.45 ps (`clk`), 90.9 ps (`aclk`) | `clk` 26.5, `aclk` 15.3 ps | 26.0, 15.4 ps | 27.0, 16.2 ps |
+| Insertion delay, latest sink, SS (own check) | <= 455 ps | `clk` 447.6, `aclk` 425.2 ps | 448.1, 425.2 ps | 449.3, 425.4 ps |
+| Mean arrivals of `clk` and `aclk`, SS (own check) | <= 30 ps apart | 8.7 ps | 8.9 ps | 8.8 ps |
+| Flat timing, every corner and mode (own check, at dffe158) | >= 0 | setup +21.1, hold +3.2 ps | +21.0, +1.3 ps | +20.5, +2.8 ps |
+| Decision-loop reserve for ECO 1, SS (`make loop-report`) | >= 45 ps | +98.4 ps, 0 of 21 groups below | +95.0 ps, 0 of 21, on the revision's own extraction | +100.5 ps, 0 of 21, on the revision's own extraction |
+| `aresetn` to `s_axi_rvalid` / `s_axi_bvalid`, SS (`make reset-valid-report`) | within 300 ps (interface 8.1) | 250.9 / 232.5 ps | 248.8 / 232.1 ps | 248.2 / 231.6 ps |
+| Cells added: ECO round / hold stage (base); added or moved against the base's cells without spares (own check `eco_budget`) | (reported); <= 1% | 201 (180 hold buffers) / 4 hold buffers | 0 added or moved of 62,833; 36 removed (33 tie cells, 3 buffers) | 577 added (34 flops, 535 cone gates, 8 others), 0 moved, of 62,833 (0.918%); 248 removed (13 flops, 233 swept gates, 2 others); repair session: 1 of its own cells resized and moved |
+| Router violations at the end of each route | 0 | 0 (detailed route, round, hold stage; one attempt each) | 0, one attempt | 0, one attempt in each session |
+| [frozen] ports, pins, pin order, outline, clock tree (and placement for ECO 1) | unchanged | -- | unchanged, 7 of 7 items; the 36 named cells and no other | unchanged, 6 of 6 items; the named cells and no other |
+| Static IR drop per rail | <= 2% | 1.26% (8.83 mV) VDD, 1.23% VSS | 1.26%, 1.23% | 1.26%, 1.23% |
+| DRC, LVS, routing, antennas | clean | DRC deck pass (258 rules), LVS pass, 0 routing violations, opens or shorts; ASAP7 has no antenna rules | the same | the same |
+| Spare cells (own check) | groups whole, within 20 um | 57 groups, 1,140 cells, 138.8 um2; 16.6 um (gates), 16.8 um (flops) | unchanged, 0 used | unchanged, 0 used |
+| Scan shift through 16 chains (own check) | all shift | 10,478 flops, 285 to 680 a chain | the same | 10,499 flops, 287 to 712 a chain |
+| Equivalence of the final netlist to the revision's synthesized netlist | proved | 10,482 registers, 77 outputs, 779 macro inputs | the same counts | 10,503 registers, 77 outputs, 779 macro inputs |
+| Throughput, `bench_cycles_per_vector` | <= 8.3 | 6.40 | 6.40 | 6.40 |
+| Bench, coverage, mutants (sign-off bars) | pass | pass: lines 100%, branches 98.1%, mutants 96.7% and 95.0% | pass, on the ECO 1 RTL: the same figures | pass, on the ECO 2 RTL: lines 100%, branches 97.7%, mutants 96.7% and 95.0% |
+| Die area | <= 37,950 um2 (goal) | 37,940 um2, 238.572 x 159.030 um | the same | the same |
+| Placed cells; SLVT share (own check) | <= 35% | 63,973 with 1,140 spares; 14.5% | 63,937; 14.5% | 64,302; 14.5% |
+| Power at the workload, TT | (reported) | 56.50 mW | 56.51 mW | 56.50 mW |
+
+The figures come from S12's sign-off runs and logs, and the own checks' figures from their run at dffe158 on the same databases (`runs/closure.rst`, section 17); excerpts: `runs/excerpts_S12_snare_ofr.txt`, `runs/excerpts_S12_snare_ofr_eco1.txt` and `runs/excerpts_S12_snare_ofr_eco2.txt`. `runs/signoff.csv` holds S12's rows for all three. The pictures in `runs/` (routed base, congestion map, ECO 1 and ECO 2 against the base) are S12's. Runs S10 and S11, whose bases are superseded, are recorded in `runs/closure.rst`, sections 15 and 16, and in `runs/README.rst`.
 
 ## Release 1.1
 
@@ -94,7 +97,7 @@ Release 1.1 is commit 1015ed1, declared from run S9. Its design and flow files a
 | Utilization of the core less keep-out, with macros (floorplan check) | (reported) | 49.34% with spares, 48.93% without | -- | -- |
 | Power at the workload, TT | (reported) | 56.44 mW | 56.44 mW | 56.45 mW |
 
-S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, `runs/snare_ofr_routed.png`, `runs/snare_ofr_congestion.png` and `runs/snare_ofr_eco1_routed.png` are S12's, and `runs/snare_ofr_eco2_routed.png` is still S9's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
+S9's pictures are those of `runs/` at 1015ed1: the routed base, the global-route congestion map of the base, and each revision with its added, changed and removed cells marked against the base; each was byte for byte the picture that S9 wrote. At HEAD, all four pictures in `runs/` are S12's. Excerpts of each part (worst paths per mode and corner, clock checks, congestion, DRC classes, IR, spare groups) are `runs/excerpts_S9_*.txt`.
 
 ## Release 1.0
 
@@ -156,16 +159,16 @@ The figures of the base and ECO 1 are from run S6 at 0d0e5be, and those of ECO 2
 | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` | parasitics of each corner |
 | `NAME_func.sdc`, `NAME_shift.sdc` | constraints of each mode |
 
-All three sets were built after run S9 in its checkout, from its final databases, once `make release` had passed (`make views THREADS=3`, 539 s for the three): twelve files each. Each LEF opens the keep-out at 168.264, 115.830 to 238.572, 159.030 um on M1 to M5 and the implant layers. In the base's models the clock-to-output of `out_valid` starts at 589 ps at SS, 423 ps at TT and 329 ps at FF, so each model carries its own corner's delays. Release 1.0's views were built the same way after its run S6.
+All three sets were built from S12's final databases in its checkout (`make views THREADS=2`, about 18 minutes for the three, beside ECO 2's sign-off): twelve files each. Each LEF opens the keep-out at 168.264, 115.830 to 238.572, 159.030 um on M1 to M5 and the implant layers. In the base's models the clock-to-output of `out_valid` starts at 619 ps at SS, 445 ps at TT and 346 ps at FF, so each model carries its own corner's delays. Releases 1.0 and 1.1 had their views built the same way after runs S6 and S9.
 
 How the block is placed in the SoC (instances, pins by side, clocks, resets, port budgets, drivers and loads, IR share, power, keep-out, differences between revisions and estimates) is in `doc/integration.rst`.
 
 ## What is open
 
-- **ECO 2 not signed off on the mended base**: S12's ECO 2 layout (`make eco2-layout`, with its repair session) had not ended when these records were written, and its sign-off and own checks have not run; release 1.1's ECO 2 (S9) lacks the AXI reset mend. To finish: in a checkout whose `build/` holds S12's base (or from an empty one, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, which builds all three), `make THREADS=12 eco2-layout eco2-loop-report`, then `make eco2-signoff-run THREADS=12 SIGNOFF_FLAGS=--record`. Waiting on it: ECO 2's [frozen] table judged in a full sign-off of the repaired revision (it passed on the first session's database), and `make release` and `make views` of all three.
-- **Insertion delay margin**: the own check reads the latest `clk` register at 447.6 ps at SS on S12's base (448.1 ps on ECO 1), 7.4 ps inside 455 ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11 and S12), not the own check's derated figure after routing, so it cannot see a miss of a few ps. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
-- **Shift-mode hold at FF has no margin**: the own flat-timing check reads +0.0 ps of hold at FF in shift mode on S12's base, from `scan_in[6]` to the SI pin of `g_lane[0].u_median_lane.weights[147]` (+0.4 ps on ECO 1); sign-off reads +9.0 ps as its worst hold at FF on another path. The two differ in how the scan input's budget is referenced to the clock tree. S10a failed sign-off on the same path by 7.4 ps. The hold stage repairs against the flow's constraints with the fast corner alone and does not read the own check's reference.
-- **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed.
+- **No single `make signoff` at HEAD**: the requirements sign a design off on one `make signoff` from a clean checkout. S12 ran the same make targets in steps by hand in one checkout, over two sessions, and ECO 2's repair session was run again by hand from its first session's database after the end of the first session stopped it. All three parts give SIGNOFF PASS and pass `make release`, but no single run has made them, so no release is declared. To make one: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` and then `make release THREADS=12` from an empty `build/` in a clean clone (about six hours at 12 threads; the revisions' layouts run one after another, since a detailed route needs about 26 GB).
+- **Insertion delay margin**: the own check reads the latest `clk` register at 447.6 ps at SS on S12's base (448.1 ps on ECO 1, 449.3 ps on ECO 2), 5.7 to 7.4 ps inside 455 ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11 and S12), not the own check's derated figure after routing, so it cannot see a miss of a few ps. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
+- **Shift-mode hold of the scan inputs in the own check**: with the corrected loader (dffe158) the own flat-timing check reads its worst hold at SS in shift mode on `scan_in` paths: +3.2 ps (base), +1.3 ps (ECO 1) and +2.8 ps (ECO 2), while sign-off reads +12.4, +11.5 and +13.9 ps at SS. The two choose different reference registers for the same port budget: for `scan_in[5]` on ECO 2 the check takes `g_lane[1].u_median_lane.plane_v[1]` (345.7 ps) and sign-off `u_window_unit.older_v[5][8]` (356.8 ps). Why the choice differs was not looked into; one difference between the two sessions is that the check reads the Verilog netlist and sign-off the database. The flow's hold stage repairs against the flow's constraints at FF alone and does not read the check's references.
+- **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed. The flow's sessions also read the SDC before the extraction (`open_stage` in `flow/scripts/corners.tcl`), the order that dffe158 corrected in the own checks, so the port budgets that the ECO round, the hold stage and the revision sessions repair against take their reference registers from timing without the routed wires. This was not changed, since it changes every routed stage and needs a new layout of all three parts.
 - **Hold stage cost**: since aab0b20 the hold stage routes every net again from its guides, a full detailed route even for a few buffers (2,397 s for 4 buffers in S12). Its incremental route had stopped on DRT-1231 and left markers on changed nets in S11.
 - **ECO 1's named exceptions** hold the names of the 36 cells that ECO 1 removes from bases with S10's placement and S11's tree stage at 12 threads: S10's, S11's and S12's bases gave the same 36. A layout at another thread count or with another placement names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log (`REVISION eco1 removed` lines).
 - **DRT-1231**: its cause inside the router is not known. The base's round and each revision session route every signal net again from its guides, which has not stopped on DRT-1231 (S7b's round, S8's and S9's rounds and revisions, trial T3). It costs a full detailed route (about 30 to 40 minutes at 12 threads) for each, and a revision's metal changes over the whole block: sign-off counted 29,246 rerouted nets for ECO 1 in S9, against the 94 nets that the edit changed. After a DRT-1231 stop, a revision session still retries in its own session, whose router report would then hold the stopped attempt's markers.
