@@ -96,11 +96,13 @@ clean checkout, which rebuilt R1 exactly.
 ``trial_synthesis.rst`` records the cell counts that set LANES. The picture
 ``snare_ofr_placed.png`` shows run P8 (``make image``: cells, macros,
 blockages and the M5 to M7 straps). ``snare_ofr_routed.png`` shows the
-base of S7b (cell density, macros, keep-out, channels, the 57 spare groups
+base of S12 (cell density, macros, keep-out, channels, the 57 spare groups
 and the pins by side), drawn by ``flow/scripts/layout_image.py`` from its
-final DEF, and ``snare_ofr_congestion.png`` the global route of S7 (demand
-over free tracks per gcell and layer), drawn by
-``flow/scripts/congestion_map.py``. S7b reused S7's global route.
+final DEF; ``snare_ofr_eco1_routed.png`` and ``snare_ofr_eco2_routed.png``
+show S12's revisions with their added, changed and removed cells marked
+against that base; and ``snare_ofr_congestion.png`` shows S12's global
+route (demand over free tracks per gcell and layer), drawn by
+``flow/scripts/congestion_map.py``.
 
 S5 and S6 are whole runs of ``make signoff`` from an empty ``build/``
 (``closure.rst``, sections 10 and 11). S5 was fast-forwarded to b2bbdf8
