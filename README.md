@@ -167,7 +167,7 @@ How the block is placed in the SoC (instances, pins by side, clocks, resets, por
 
 - **No single `make signoff` at HEAD**: the requirements sign a design off on one `make signoff` from a clean checkout. S12 ran the same make targets in steps by hand in one checkout, over two sessions, and ECO 2's repair session was run again by hand from its first session's database after the end of the first session stopped it. All three parts give SIGNOFF PASS and pass `make release`, but no single run has made them, so no release is declared. To make one: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` and then `make release THREADS=12` from an empty `build/` in a clean clone (about six hours at 12 threads; the revisions' layouts run one after another, since a detailed route needs about 26 GB).
 - **Insertion delay margin**: the own check reads the latest `clk` register at 447.6 ps at SS on S12's base (448.1 ps on ECO 1, 449.3 ps on ECO 2), 5.7 to 7.4 ps inside 455 ps. The tree stage's guard judges the flow's own, underated estimate (440.7 ps in S11 and S12), not the own check's derated figure after routing, so it cannot see a miss of a few ps. A post-route adjustment that judges a branch by its mean and port registers as well as its latest register, and bounds each move, was not written.
-- **Shift-mode hold of the scan inputs in the own check**: with the corrected loader (dffe158) the own flat-timing check reads its worst hold at SS in shift mode on `scan_in` paths: +3.2 ps (base), +1.3 ps (ECO 1) and +2.8 ps (ECO 2), while sign-off reads +12.4, +11.5 and +13.9 ps at SS. The two choose different reference registers for the same port budget: for `scan_in[5]` on ECO 2 the check takes `g_lane[1].u_median_lane.plane_v[1]` (345.7 ps) and sign-off `u_window_unit.older_v[5][8]` (356.8 ps). Why the choice differs was not looked into; one difference between the two sessions is that the check reads the Verilog netlist and sign-off the database. The flow's hold stage repairs against the flow's constraints at FF alone and does not read the check's references.
+- **Shift-mode hold of the scan inputs in the own check**: with the corrected loader (dffe158) the own flat-timing check reads its worst hold at SS in shift mode on `scan_in` paths: +3.2 ps (base), +1.3 ps (ECO 1) and +2.8 ps (ECO 2), while sign-off's worst shift hold at SS is +12.4, +11.5 and +13.9 ps, each from `scan_in[5]` to `u_window_unit.stage_window[458]`. The two choose different reference registers for the same port budget: for `scan_in[5]` on ECO 2 the check takes `g_lane[1].u_median_lane.plane_v[1]` (345.7 ps) and sign-off `u_window_unit.older_v[5][8]` (356.8 ps). Why the choice differs was not looked into; one difference between the two sessions is that the check reads the Verilog netlist and sign-off the database. The flow's hold stage repairs against the flow's constraints at FF alone and does not read the check's references.
 - **Port hold in multi-corner sessions**: the ECO round (`flow/scripts/eco.tcl`), the revision sessions and ECO 2's repair session (`flow/scripts/revision.tcl`) load the slow and the fast corner in one session, where the port budgets at FF count from the slow corner's mean arrival and hide hold misses on port paths. The hold stage after the base's round loads the fast corner alone (in S11 it found 38 endpoints below 0 after the round, worst -18.4 ps at FF); the other sessions were not changed. The flow's sessions also read the SDC before the extraction (`open_stage` in `flow/scripts/corners.tcl`), the order that dffe158 corrected in the own checks, so the port budgets that the ECO round, the hold stage and the revision sessions repair against take their reference registers from timing without the routed wires. This was not changed, since it changes every routed stage and needs a new layout of all three parts.
 - **Hold stage cost**: since aab0b20 the hold stage routes every net again from its guides, a full detailed route even for a few buffers (2,397 s for 4 buffers in S12). Its incremental route had stopped on DRT-1231 and left markers on changed nets in S11.
 - **ECO 1's named exceptions** hold the names of the 36 cells that ECO 1 removes from bases with S10's placement and S11's tree stage at 12 threads: S10's, S11's and S12's bases gave the same 36. A layout at another thread count or with another placement names other cells, and its [frozen] check then fails until the list is renewed from the revision session's log (`REVISION eco1 removed` lines).
